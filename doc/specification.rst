@@ -1,0 +1,586 @@
+Gannet-CFR specification
+========================
+
+.. |C| replace:: see the RTL
+.. |L| replace:: see the RTL
+
+Gannet-CFR reduces the crest factor of one OFDM carrier of 2,048 subcarriers at
+30.72 Msps. It stores each symbol, finds its peaks and subtracts a scaled
+cancellation pulse at every peak, in up to four iterations per symbol with a
+lower threshold each time. Each pulse is the inverse transform of a
+reserved-RE mask that the host writes into one of four pulse tables, so the
+cancellation noise stays off the reserved resource elements of that symbol. A
+schedule picks the table for each symbol. Peak detection, the excess and the
+threshold stepping follow chapter 3 of the thesis "An efficient Hardware
+implementation of the Peak Cancellation Crest Factor Reduction Algorithm",
+with its short fixed pulse replaced by the mask-derived pulse.
+
+The block is one flat ASAP7 macro with top module ``gannet_cfr``, clocked at
+1228.8 MHz, which gives 40 cycles per sample. Its ports and registers are
+specified in the interface specification (``doc/interface.rst``).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Unit
+     - Modules
+     - Function
+   * - Framer
+     - ``cfr_framer``
+     - Takes the strobe and symbol number, sets the cyclic prefix, counts
+       positions, assigns buffers and detects framing errors.
+   * - Stream
+     - ``cfr_ingress``, ``cfr_egress``, ``cfr_symbol_buffers``
+     - Packs four samples into a word, drops the input prefix, drains the
+       processed symbol with its prefix regenerated, refills the buffer and
+       holds the egress FIFO and the ingress credit count.
+   * - Symbol buffers
+     - 4 x ``cfr_sram_256x128``
+     - Two buffers of 2,048 samples. Even words are in one macro and odd
+       words in the other.
+   * - Pulse tables
+     - ``cfr_pulse_tables``, 4 x ``cfr_sram_256x128``
+     - Samples 0 to 1023 of one pulse per table, four coefficients a word.
+       Sample 1024 is held in a register.
+   * - Peak finder
+     - ``cfr_peak_finder``, ``cfr_scan``, ``cfr_peak_queue``, ``cfr_cordic_vector``,
+       ``cfr_cordic_rotate``, ``cfr_excess``, ``cfr_peak_list``
+     - Compares squared magnitudes with the threshold, keeps the maximum of
+       each search window, computes the scale of each peak and stores up to
+       32 peaks in a ``cfr_sram_32x46``.
+   * - Apply side
+     - ``cfr_engine``, ``cfr_sequencer``, ``cfr_pulse_fetch``, ``cfr_apply_lane``
+     - Runs the iterations, reads the pulse at each peak's offset and rewrites
+       the symbol in one multiply-subtract lane per sample of a word.
+   * - Host side
+     - ``cfr_apb_slave``, ``cfr_regfile``
+     - APB slave in the ``pclk`` domain and the register file in the ``clk``
+       domain.
+
+The parameter ``LANES`` sets the number of scan and apply lanes. It defaults to
+the define ``GANNET_LANES``, or 4 where that is undefined. The values 2 and 4
+are accepted and any other value stops elaboration with an error. At two lanes
+each word takes two cycles and a symbol gets at most two iterations.
+
+Symbol timing
+-------------
+
+Beats and release
+~~~~~~~~~~~~~~~~~
+
+A beat is an accepted ingress transfer. The beat that carries the first strobe
+after reset is beat 0, and the beats before it are accepted and dropped. Every
+beat n at or after D = 4,256 releases one egress sample, the output of input
+position n − D, and beats 0 to D − 1 release nothing. The egress therefore
+carries exactly D fewer samples than the ingress has accepted since the first
+strobe. A release reaches the egress FIFO within 8 cycles of its ingress beat.
+
+A symbol k starts at a strobe beat B\ :sub:`k` and lasts S = 2,048 + CP beats,
+with CP = 160 when ``sym_num`` mod 7 is 0 and CP = 144 otherwise. Its first CP
+beats are dropped and beats CP to S − 1 are samples 0 to 2047. Output position
+B + i carries processed sample 2048 − CP + i for i < CP, which regenerates the
+prefix, and processed sample i − CP for the rest of the symbol.
+
+The delay follows from the prefix. The first output position of a symbol
+carries a sample from its end, so the whole symbol must be received and
+processed before beat B + D. The longest symbol takes 2,208 beats, and the
+engine is given a further 2,048 beats, so D = 2,208 + 2,048 = 4,256. At the
+nominal rate that window is 2,048 × 40 = 81,920 cycles against at most 70,000
+needed (see `Cycle budget`_).
+
+Symbol buffers
+~~~~~~~~~~~~~~
+
+Each buffer holds one symbol as 512 words of four samples. Word w holds samples
+4w to 4w + 3, sample 4w + j in bits [32j + 31:32j] with I in the low half.
+Even words are in macro 0 of the buffer and odd words in macro 1, at address
+w >> 1.
+
+The two buffers alternate. Symbol k fills one buffer, the engine processes it
+while symbol k + 1 fills the other, and the buffer is then drained while
+symbol k + 2 refills it in place. The drain reads word w at beat
+B\ :sub:`k` + D + CP\ :sub:`k` + 4w, and the refill writes it with sample
+4w + 3 at beat B\ :sub:`k+2` + CP\ :sub:`k+2` + 4w + 3. Because
+B\ :sub:`k+2` ≥ B\ :sub:`k` + S\ :sub:`k` + S\ :sub:`k+1` and S = 2,048 + CP,
+the drain leads the refill by at least
+
+   CP\ :sub:`k+1` + CP\ :sub:`k+2` + 4,096 + 3 − D
+
+beats, which is 131 beats with both prefixes at 144. The prefix words are read
+first, at beats B\ :sub:`k` + D to B\ :sub:`k` + D + CP\ :sub:`k` − 1, and
+are refilled last, so they set no tighter bound. The lead stays positive for
+any D up to 4,386, so the refill, and not the specification's latency limit of
+4,416 beats, bounds D from above.
+
+When a drain read and a refill write meet on one macro in the same cycle, the
+read goes first and the write is posted to a later cycle. The engine owns its
+buffer from the start to the end of processing, and the stream side never
+accesses an owned buffer.
+
+Framing
+~~~~~~~
+
+Normal framing is one strobe at the first beat of each symbol, with no beats
+between symbols. The framer handles the other cases as follows:
+
+* A strobe at position 1 to S − 1 of a symbol in progress is a framing error.
+  The cut symbol releases zero at all its positions, ``FRAMING_ERRORS`` counts
+  one, and the new symbol takes the cut symbol's buffer.
+* The buffer choice alternates only after a complete symbol, so a cut never
+  reaches the buffer that the engine holds. The first symbol after reset uses
+  buffer 0.
+* Beats after a complete symbol and before the next strobe are unframed and
+  release zero. A strobe after unframed beats, like the first strobe after
+  reset, is not an error.
+* A symbol with ``sym_num`` of 140 or more is received, stored and released
+  unprocessed, with its prefix regenerated, and counts one framing error at
+  its strobe. If it is cut later, the cut counts again.
+* A symbol is also released unprocessed when its schedule entry has the
+  bypass bit set or when ``ITERATIONS`` is 0.
+
+Flow control
+~~~~~~~~~~~~
+
+Processing of a symbol starts when its last sample is in the buffer and must
+end before its first release at beat B + D. At the nominal rate this always
+holds. When the ingress runs faster, ``s_axis_tready`` is low while the next
+beat would release a position of a symbol that is not yet processed, while the
+egress FIFO lacks room for the beats in flight, and while the core is in reset.
+``s_axis_tready`` is driven from a registered credit count and has no path from
+``m_axis_tready``. The egress FIFO holds 16 samples, more than the
+10 that can be in flight at one beat a cycle (the 8-cycle release delay plus
+two). The delay in beats stays D at every rate
+and with any egress backpressure.
+
+Latency
+~~~~~~~
+
+The latency from the first input beat of a symbol to its first output beat is
+D beats plus the release delay. At the nominal rate of 40 cycles a beat this is
+4,256 × 40 + 8 = 170,248 cycles, against the specification's limit of
+4,416 × 40 + 8 = 176,648 cycles, a margin of 160 samples.
+
+Engine
+------
+
+Schedule
+~~~~~~~~
+
+The engine takes its configuration when processing of a symbol starts. For
+each iteration i from 0 to ``ITERATIONS`` − 1 it scans the symbol with the
+threshold of that iteration (``THRESHOLD0`` for the first) and then makes one
+apply pass per accepted peak, in scan order.
+
+At four lanes the scan reads words 0 to 511, one a cycle. A pass for a peak at
+sample n starts at word n >> 2 and reads all 512 words circularly, one a cycle,
+so the pulse fetch reads the table in order. Each word is written back L cycles
+after its read. L is odd, so the read and the write-back of one cycle go to
+opposite macros of the buffer. A pass starts only once its peak's scale is in
+the peak list, so passes overlap the excess of later peaks. At two lanes every
+word takes two cycles, so the scan and each pass take 1,024 cycles.
+
+.. list-table:: Engine constants
+   :header-rows: 1
+   :widths: 10 60 15 15
+
+   * - Symbol
+     - Meaning
+     - Value
+     - Bound
+   * - Q
+     - Peaks held in the queue between the scan and the excess
+     - 4
+     - at least 4
+   * - C
+     - Cycles between peaks taken by the excess
+     - |C|
+     - at most 13
+   * - L
+     - Cycles from a pass's read of a word to its write-back
+     - |L|
+     - odd
+
+Stall
+~~~~~
+
+The stall is raised while the peak queue is full, the scan is running and fewer
+than 32 peaks of the iteration have been accepted. It is decided in one cycle
+from registered state and applied in that cycle as the enable of every engine
+clock gate, including the gates of the engine's buffer and table SRAM clocks.
+A stalled macro is not clocked and keeps its read data. The excess, the pop
+side of the queue and the write port of the peak list run through the stall,
+and a pending push from the scan waits. Replicated stall registers near groups
+of loads are allowed.
+
+The scan pushes at most one peak a cycle, because a window spans at least four
+samples and a window still open at sample 2047 is pushed one cycle after the
+last word. The excess takes a peak every C cycles. In the worst case peaks 1 to
+Q + 1 go through without delay, and peak j > Q + 1 enters the queue at cycle
+(j − Q − 1) × C instead of cycle j − 1. The stall ends when peak 32 is
+accepted, so one iteration stalls for at most
+
+   (31 − Q) × C − 31
+
+cycles, which is 320 with Q = 4 and C = 13. Peaks after the 32nd are dropped,
+counted in ``DROPPED_PEAKS`` and never stall the scan.
+
+Gaps between passes
+~~~~~~~~~~~~~~~~~~~
+
+The last write-backs of one pass meet the first reads of the next on the same
+macros. Before each pass, and before the scan that follows the last pass of an
+iteration, the sequencer therefore waits g cycles, the smallest g with
+
+   g ≥ max(0, d + L − 511) and g ≡ d (mod 2),
+
+where d is the next start word minus the previous start word, modulo 512, and
+the scan starts at word 0. This keeps one access per macro per cycle and every
+read after the write-back of the same word. The start words of an iteration
+rise in scan order and their differences sum to at most 512 over the
+iteration, so at most one gap exceeds one cycle. The gaps of an iteration come to at most
+31 + L cycles.
+
+Cycle budget
+~~~~~~~~~~~~
+
+At the peak-list limit an iteration reads 512 + 32 × 512 words, so four
+iterations take 4 × (512 + 32 × 512) = 67,584 cycles. Two iterations at two
+lanes take the same. The stall adds at most 320 cycles per iteration, and the
+gaps, the wait for the first scale and the pipeline ends add less than 100, so
+a symbol takes at most 67,584 + 4 × (320 + 100) = 69,264 cycles. This is within
+the specification's limit of 70,000 cycles and the engine window of 81,920.
+``SYMBOL_CYCLES`` and ``STALL_CYCLES`` report the measured figures of the last
+processed symbol, and the workload run of the testbench prints them for a
+symbol at the peak-list limit with ``WINDOW`` = 4.
+
+Arithmetic
+----------
+
+The model and the RTL are bit-exact. The formats are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Format
+   * - Sample, I and Q
+     - 16-bit two's complement
+   * - Threshold T
+     - 16-bit unsigned
+   * - Squared magnitude and T²
+     - 32-bit unsigned, compared exactly
+   * - Pulse coefficient, I and Q
+     - 12-bit two's complement Q2.10, value c / 1024, so 1024 is 1.0
+   * - Scale, I and Q
+     - 16-bit two's complement
+   * - Angle
+     - 13-bit signed, unit 2\ :sup:`−10` rad
+   * - CORDIC x and y
+     - 19-bit signed, which never overflows
+   * - Gain constant
+     - 39797 / 2\ :sup:`16`, the inverse CORDIC gain after 11 micro-rotations
+
+A right shift (>>) is an arithmetic shift, rounding toward minus infinity.
+sat16 clamps to the range −32,768 to 32,767.
+
+Peak detection
+~~~~~~~~~~~~~~
+
+A sample is over the threshold when I² + Q² > T². The scan reads samples 0 to
+2047 in order. When no window is open, a sample s over the threshold opens a
+window there, with the sample as its peak and its square as the maximum. The
+window covers W = ``WINDOW`` samples including the opening one. Every later
+sample in the window competes, whether it is over the threshold or not, and
+replaces the peak only when its square is strictly larger than the maximum.
+The window closes after sample s + W − 1 and pushes the peak (position, I, Q),
+and the next sample can open a new window. A window still open at sample 2047
+closes there. The first 32 peaks of an iteration are accepted in scan order.
+
+Excess
+~~~~~~
+
+For each accepted peak (I, Q) the excess computes
+
+#. mag, theta = vector(I, Q)
+#. amp = (mag × 39797) >> 16
+#. e = max(0, amp − T)
+#. e\ :sub:`c` = (e × 39797) >> 16
+#. (sx, sy) = rotate(e\ :sub:`c`, theta)
+#. scale = (sat16(sx), sat16(sy))
+
+A truncating CORDIC can put a peak just over T below it, so e is clamped at
+zero. For example I = −18,071 and Q = 8,570 give mag 32,931 and amp 19,997, so
+with T = 20,000 the excess is 0.
+
+The two CORDIC functions follow listings A.4 and A.5 in appendix A of the
+thesis, with 11 micro-rotations and one angle unit of 2\ :sup:`−10` rad
+throughout. Note that the thesis' listings mix a quarter turn of
+1571 = 1000 × π/2 with a 2\ :sup:`−10` rad arctangent table. The project uses
+HALF_PI = 1608, PI = 3217 and TWO_PI = 6434 in the unit of the table.
+
+.. code-block:: text
+
+   LUT = [804, 475, 251, 127, 64, 32, 16, 8, 4, 2, 1]
+
+   vector(x, y):
+     if x < 0:
+       if y < 0: x, y, z = -y, x, -1608
+       else:     x, y, z = y, -x, 1608
+     else: z = 0
+     for i in 0..10:
+       xt, yt = x >> i, y >> i
+       if y < 0: z -= LUT[i]; x, y = x - yt, y + xt
+       else:     z += LUT[i]; x, y = x + yt, y - xt
+     return x, z
+
+   rotate(mag, pha):
+     if pha < -3217: pha += 6434
+     elif pha > 3217: pha -= 6434
+     if pha < 0: pha += 1608; pos = 0
+     else:       pha -= 1608; pos = 1
+     x, y, z = mag, 0, pha
+     for i in 0..10:
+       xt, yt = x >> i, y >> i
+       if z < 0: z += LUT[i]; x, y = x + yt, y - xt
+       else:     z -= LUT[i]; x, y = x - yt, y + xt
+     return (-y, x) if pos else (y, -x)
+
+Pulse and apply
+~~~~~~~~~~~~~~~
+
+The pulse p[m], m = 0 to 2047, is conjugate symmetric. For m ≤ 1023 it is
+lane m & 3 of table word m >> 2, for m = 1024 it is (``TABLE_CENTER``, 0), and
+for m ≥ 1025 it is the conjugate of p[2048 − m]. A table word holds
+coefficient j as {Q[11:0], I[11:0]} in bits [24j + 23:24j], with bits 127:96
+zero.
+
+Each accepted peak at position n is applied in scan order to the symbol as the
+previous peaks left it, in one full pass. For every sample s with
+m = (s − n) mod 2048 and coefficient C = p[m], the lane computes
+
+   P\ :sub:`I` = S\ :sub:`I` × C\ :sub:`I` − S\ :sub:`Q` × C\ :sub:`Q`,
+   P\ :sub:`Q` = S\ :sub:`I` × C\ :sub:`Q` + S\ :sub:`Q` × C\ :sub:`I`
+
+with S the scale of the peak, then r = (P + 512) >> 10 for each component,
+which rounds half up, and x = sat16(x − r) for each component.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - Name
+     - Kind
+     - Function
+     - In ``shift``
+   * - ``clk``
+     - clock, 813.802 ps
+     - engine, stream and register file
+     - 10 ns
+   * - ``pclk``
+     - clock, 10 ns, asynchronous to ``clk``
+     - APB front end
+     - 10 ns
+   * - ``rst_n``
+     - reset, active low
+     - the ``clk`` domain, and the APB front end's error answer
+     - inactive
+   * - ``presetn``
+     - reset, active low
+     - APB front end and the ``clk`` half of the APB handshake
+     - inactive
+
+Both resets are asynchronous at the pins. Each passes a two-flop synchroniser
+into every domain that it acts in, which makes four synchronisers
+(``rst_n`` into ``clk`` and ``pclk``, ``presetn`` into ``pclk`` and ``clk``).
+Every register then uses a synchronous reset, because the ASAP7 scan flops have
+no asynchronous reset. Registers that hold only data take no reset. These are
+the APB holding registers, the ``TABLE_CENTER`` registers and the pipeline
+data. When ``test_mode`` is 1 every synchroniser output is forced to "not in
+reset". What each reset does at the ports is given in the interface
+specification.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
+and ``test_mode`` and ``scan_en`` are 1 by case analysis. Every register is on
+one of eight scan chains, stitched after placement, and no chain ends on the
+first stage of a synchroniser. Clock gates are ICG cells behind the
+``cfr_clock_gate`` wrapper, with their test enable on ``scan_en``. SRAMs and
+synchronisers are also behind wrappers, and every SRAM wrapper clocks its macro
+only in a cycle with an access.
+
+Floorplan and clocking
+----------------------
+
+Die
+~~~
+
+The die is sized so that cells and macros fill 53% of the core. With about
+4,600 um² of standard cells and 11,304 um² of macros the core area is
+
+   (4,600 + 11,304) / 0.53 = 30,008 um²,
+
+and at 1.2:1 the height is √(30,008 / 1.2) = 158.1 um and the width 189.8 um.
+The floorplan script derives the outline from the cell area of the first
+synthesis and rounds it to the placement grid. The positions below use
+189.8 × 158.1 um, with the origin at the south-west corner.
+
+Monitor keep-out
+~~~~~~~~~~~~~~~~
+
+The 18 × 18 um keep-out for the chip's process and voltage monitor is centred
+at 60% of the width and 40% of the height, at (113.9, 63.3). It spans x 104.9
+to 122.9 and y 54.3 to 72.3. It is a hard placement blockage and a routing
+blockage on M1 to M4, so the buffer buses, the pulse buses and the scale
+broadcast cross it on M5 to M7.
+
+Macros
+~~~~~~
+
+A ``fakeram_256x128`` macro is 16.72 × 84 um with all pins on one long edge.
+The macros stand in facing pairs, pins toward a 10 um channel that holds no
+cells, so a pair is 2 × 16.72 + 10 = 43.4 um across. A macro 84 um tall flush
+with the north edge reaches down to y 74.1, only 1.9 um above the keep-out.
+The band above the keep-out, from x 102.9 to 124.9, therefore holds no macro
+and no channel mouth, and no macro comes within 10 um of the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 22 24
+
+   * - Macros
+     - Place
+     - Extent (um)
+     - Clearance to keep-out
+   * - Buffer A, macros 0 and 1
+     - north row, west, channel mouth south
+     - x 0 to 43.4, y 74.1 to 158.1
+     - 61.4 um
+   * - Buffer B, macros 0 and 1
+     - north row, west, channel mouth south
+     - x 43.4 to 86.9, y 74.1 to 158.1
+     - 18.0 um
+   * - Tables 0 and 1
+     - north row, east, channel mouth south
+     - x 146.3 to 189.8, y 74.1 to 158.1
+     - 23.5 um
+   * - Tables 2 and 3
+     - south-east corner, turned, one above the other, channel mouth west
+     - x 105.8 to 189.8, y 0 to 43.4
+     - 10.8 um
+   * - Peak list (``fakeram_32x46``)
+     - engine centre
+     - set by the script (68 um²)
+     - at least 10 um
+
+Tables 2 and 3 must stay flush with the south edge, because their clearance is
+only 0.8 um above the 10 um rule. Buffer B has 8 um of room to move east. Each
+macro is oriented so that its clock, enable, write-enable and address pins sit
+at the channel mouth, because an unbuffered clock wire 84 um up the channel
+would exceed the 60 ps slew limit of the macro's clock pin.
+
+The engine fills the space between the macros, with the keep-out in its
+middle. The scan and apply lanes lie between the buffers and the tables. The
+sequencer, excess, peak queue, stall registers and peak list sit at its centre,
+so the stall reaches its loads over similar distances. The framer and ingress
+packing sit at the west, the egress FIFO and its pipeline at the east, and the
+APB front end and register file at the south-west.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Edge
+     - Ports
+     - Count
+   * - West
+     - ingress stream, ``sym_strobe``, ``sym_num``, ``clk``, ``rst_n``
+     - 45
+   * - East
+     - egress stream
+     - 34
+   * - South
+     - APB with ``pclk`` and ``presetn``, test and scan
+     - 105
+
+The egress data pins repeat the ingress bit order at the same heights. Both
+sets lie between the top of tables 2 and 3 and the bottom of the north row,
+from y 43.4 to 74.1, which is the only stretch of the east edge not occupied by
+macros.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree starts at the west pin and runs to the engine at the centre.
+The SRAM clock pins hang on the register tree through the wrappers' clock
+gates, and gated branches serve the engine units, with the stall in their
+enables. The ``pclk`` tree serves only the APB front end near the south-west
+corner. The routed timing reports the stall net's worst slack and buffer depth
+at both corners.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7 and power uses M8 and M9. The grid has rails on M1 and
+M2, sparse straps on M3 to M7 and a mesh on M8 and M9, with the block's supply
+pins on M9. The macros' M4 supply pins join straps that run over them.
+
+Static IR drop must stay under 2% per rail, which is 12.6 mV on VDD and on VSS
+at the slow corner's 0.63 V. The drop is measured from the block's M9 pins,
+and the drop of the chip's grid to those pins adds to it and is budgeted by
+the chip. The macro loads are fixed by the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load
+     - Power
+     - Current at 0.63 V
+     - Place
+   * - Buffers A and B, 4 x ``fakeram_256x128``
+     - 12 mW
+     - 19.0 mA
+     - north-west
+   * - Tables 0 and 1, 2 x ``fakeram_256x128``
+     - 6 mW
+     - 9.5 mA
+     - north-east
+   * - Tables 2 and 3, 2 x ``fakeram_256x128``
+     - 6 mW
+     - 9.5 mA
+     - south-east
+   * - Peak list, ``fakeram_32x46``
+     - 0.5 mW
+     - 0.8 mA
+     - centre
+   * - All macros
+     - 24.5 mW
+     - 38.9 mA
+     -
+
+The standard-cell power comes from the activity of the workload run. The buffer
+group in the north-west corner is the largest local load, and the strap pitch
+is checked there first.
+
+Vt
+~~
+
+LVT is the base threshold voltage. SLVT is allowed where timing needs it, on
+at most 28% of the cells.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+The level ``gannet_cfr`` is signed off flat in ``func`` and ``shift`` at the SS
+(0.63 V, 100 C) and FF corners with 5% OCV. The SRAM timing views are typical
+only, so every figure that includes an SRAM path is an estimate.
