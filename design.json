@@ -63,7 +63,16 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+case=smoke +gap=0"
+   "+case=workload +gap=39 +figures",
+   "+case=smoke +bp=200",
+   "+case=framing",
+   "+case=collisions",
+   "+case=saturation",
+   "+case=bypass",
+   "+case=config_live",
+   "+case=range",
+   "+case=reset_core_a +reset=core +case2=reset_core_b",
+   "+case=reset_apb +reset=apb"
   ]
  },
  "spec": "doc/specification.rst",

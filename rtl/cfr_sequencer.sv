@@ -208,6 +208,9 @@ module cfr_sequencer #(
         SETUP: begin
           iteration_start <= 1'b1;
           stream_start <= '0;
+          peak_count <= '0;
+          pass_count <= '0;
+          list_enable <= 1'b0;
           state <= STREAM;
         end
         STREAM: begin
@@ -299,8 +302,11 @@ module cfr_sequencer #(
       end else if (launch_pass) begin
         next_valid <= 1'b0;
       end
-      if (launch_scan) begin
+      if (state == SETUP || launch_scan) begin
         read_index <= '0;
+      end
+      if (state == SETUP) begin
+        next_valid <= 1'b0;
       end
     end
   end
