@@ -44,8 +44,10 @@ module cfr_ingress (
 
   // Collect lanes 0 to 2
   always_ff @(posedge clk) begin
-    if (sample_valid & ~word_ready) begin
-      lanes[32*sample_index[1:0] +: 32] <= sample_data;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (sample_valid & (sample_index[1:0] == 2'(lane))) begin
+        lanes[32*lane +: 32] <= sample_data;
+      end
     end
   end
 

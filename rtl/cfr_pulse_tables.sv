@@ -96,11 +96,21 @@ module cfr_pulse_tables (
 
   // Merge the new coefficient, upper bits written as zero
   always_comb begin
-    write_word = {32'd0, word_hold};
-    write_word[24*table_lane +: 24] = table_wdata;
+    write_word[127:96] = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      write_word[24*lane +: 24] = (table_lane == 2'(lane)) ? table_wdata : word_hold[24*lane +: 24];
+    end
   end
 
-  assign table_rdata = word_hold[24*table_lane +: 24];
+  // Select the lane read
+  always_comb begin
+    table_rdata = word_hold[23:0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (table_lane == 2'(lane)) begin
+        table_rdata = word_hold[24*lane +: 24];
+      end
+    end
+  end
 
   // Select the macro ports, the stall reaches only the enable
   always_comb begin

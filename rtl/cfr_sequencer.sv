@@ -228,7 +228,11 @@ module cfr_sequencer #(
             peak_count <= peaks_accepted;
             pass_count <= '0;
             list_enable <= 1'b1;
-            peaks_work[6 * iteration +: 6] <= peaks_accepted;
+            for (int index = 0; index < 4; index++) begin
+              if (iteration == 2'(index)) begin
+                peaks_work[6 * index +: 6] <= peaks_accepted;
+              end
+            end
             gap_count <= 3'd7;
             state <= LAUNCH_WAIT;
           end

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+"""Bench runner"""
+
+import argparse
+import json
+import os
+import shlex
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+
+PERIOD_NS = "0.813802"
+
+
+def run_name(plusargs):
+    return plusargs.replace("+", "").replace(" ", ",")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the testbench once for each line of tb/runs.txt.")
+    parser.add_argument("--sim", required=True, help="simulator command, taking sources, plusargs and --top")
+    parser.add_argument("--out", required=True, help="folder for the logs")
+    parser.add_argument("--define", action="append", default=[], help="macro definition for the build")
+    parser.add_argument("--runs", default="tb/runs.txt")
+    parser.add_argument("--only", action="append", default=[], help="plusargs of a run to use instead of the file")
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+
+    design = json.load(open("design.json"))
+    sources = sorted(os.path.join("tb/models", name) for name in os.listdir("tb/models"))
+    sources += design["files"] + design["bench"]["files"]
+    runs = args.only or [line.strip() for line in open(args.runs) if line.strip()]
+    os.makedirs(args.out, exist_ok=True)
+
+    def run(plusargs):
+        log = os.path.join(args.out, run_name(plusargs) + ".log")
+        command = shlex.split(args.sim) + ["+define+" + item for item in args.define] + sources
+        command += ["--top", design["bench"]["top"]] + plusargs.split() + ["+period_ns=" + PERIOD_NS]
+        start = time.time()
+        with open(log, "w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+        lines = open(log).read().splitlines()
+        passed = result.returncode == 0 and lines and "BENCH PASS" in lines[-6:] and \
+            not any("BENCH FAIL" in line for line in lines)
+        return plusargs, passed, time.time() - start, log
+
+    # Run side by side and report each result
+    passed = 0
+    failed = 0
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for plusargs, ok, seconds, log in pool.map(run, runs):
+            print("%s  %-60s %6.1f s  %s" % ("PASS" if ok else "FAIL", plusargs, seconds, log), flush=True)
+            if ok:
+                passed += 1
+            else:
+                failed += 1
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
