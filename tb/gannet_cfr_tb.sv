@@ -39,6 +39,8 @@ module gannet_cfr_tb;
   localparam int OP_WRITE_ERROR = 2;
   localparam int OP_READ = 3;
   localparam int OP_READ_ERROR = 4;
+  localparam int OP_READ_KEEP = 5;
+  localparam int OP_READ_SAME = 6;
 
   // ports
   logic        clk = 1'b0;
@@ -160,6 +162,9 @@ module gannet_cfr_tb;
   // engine figures
   longint symbol_cycles_max = -1;
   longint stall_cycles_at_max = -1;
+
+  // values kept by OP_READ_KEEP, by address
+  logic [31:0] kept_value [logic [15:0]];
 
   // text of an APB response
   function automatic string response_text(input bit error);
@@ -345,8 +350,10 @@ module gannet_cfr_tb;
     bit aborted;
     bit write;
     write = (kind == OP_WRITE || kind == OP_WRITE_ERROR);
-    if (kind < OP_WRITE || kind > OP_READ_ERROR)
+    if (kind < OP_WRITE || kind > OP_READ_SAME)
       fail($sformatf("%s: unknown operation kind %0d", origin, kind));
+    if (kind == OP_READ_SAME && !kept_value.exists(address))
+      fail($sformatf("%s: no value of 0x%04h kept to compare with", origin, address));
     apb_access(write, address, data, read_data, error, aborted);
     if (aborted)
       fail($sformatf("%s: APB access to 0x%04h abandoned", origin, address));
@@ -365,6 +372,19 @@ module gannet_cfr_tb;
       OP_READ: if (error || read_data !== data)
         fail($sformatf("%s: read of 0x%04h gave 0x%08h with %s, expected 0x%08h with OKAY", origin, address,
                        read_data, response_text(error), data));
+      OP_READ_KEEP: begin
+        if (error || $isunknown(read_data))
+          fail($sformatf("%s: read of 0x%04h gave 0x%08h with %s, expected a value with OKAY", origin, address,
+                         read_data, response_text(error)));
+        kept_value[address] = read_data;
+        $display("%s: 0x%04h reads 0x%08h, kept", origin, address, read_data);
+      end
+      OP_READ_SAME: begin
+        if (error || read_data !== kept_value[address])
+          fail($sformatf("%s: read of 0x%04h gave 0x%08h with %s, expected the kept 0x%08h with OKAY", origin,
+                         address, read_data, response_text(error), kept_value[address]));
+        $display("%s: 0x%04h still reads 0x%08h", origin, address, read_data);
+      end
       default: if (!error)
         fail($sformatf("%s: read of 0x%04h answered OKAY (0x%08h), expected pslverr", origin, address, read_data));
     endcase
