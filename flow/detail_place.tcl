@@ -1,0 +1,24 @@
+# Gannet-CFR detailed placement and placed timing
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+open_stage 5_scan_stitch
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Repair slew, capacitance and fanout, then legalise
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report placed timing at SS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 > $report_dir/placed_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $report_dir/placed_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_electrical.rpt
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+save_stage 6_detail_place

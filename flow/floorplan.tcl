@@ -1,0 +1,216 @@
+# Gannet-CFR floorplan
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+
+# Read netlist
+read_kit
+read_verilog $build_dir/synth/$design.v
+link_design $design
+read_sdc $func_sdc
+set block [ord::get_db_block]
+
+# Size the core from cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $target_utilisation}]
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
+set core_height [expr {$row_height * round($core_width / $aspect_ratio / $row_height)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+
+# Locate the monitor keep-out
+set keepout_x [expr {[lindex $keepout_centre 0] * $die_width}]
+set keepout_y [expr {[lindex $keepout_centre 1] * $die_height}]
+set half [expr {$keepout_size / 2}]
+set keepout [list [expr {$keepout_x - $half}] [expr {$keepout_y - $half}] [expr {$keepout_x + $half}] [expr {$keepout_y + $half}]]
+lassign $keepout keepout_left keepout_bottom keepout_right keepout_top
+puts [format "Keep-out %.2f %.2f %.2f %.2f" {*}$keepout]
+
+# Find macros by master and path
+set buffers {}
+set tables {}
+set peak_list {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq $peak_list_master} {
+        set peak_list $inst
+    } elseif {$master eq $buffer_master && [regexp $buffer_pattern $name -> buffer half_name]} {
+        dict set buffers $buffer$half_name $inst
+    } elseif {$master eq $table_master && [regexp $table_pattern $name -> table]} {
+        dict set tables $table $inst
+    }
+}
+if {[dict size $buffers] != 4 || [dict size $tables] != 4 || $peak_list eq ""} {
+    error "Expected 4 buffer macros, 4 table macros and the peak list; found [dict keys $buffers], [dict keys $tables]"
+}
+
+# Turn a macro so that its pins face one side and its clock pin sits at one end of that side
+proc orient_macro {inst pin_side clock_end} {
+    foreach orient {R0 R90 R180 R270 MX MY MXR90 MYR90} {
+        $inst setOrient $orient
+        $inst setLocation 0 0
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        set clock [[$inst findITerm clk] getBBox]
+        set data [[$inst findITerm rd_out\[0\]] getBBox]
+        set cx [expr {([$clock xMin] + [$clock xMax]) / 2.0}]
+        set cy [expr {([$clock yMin] + [$clock yMax]) / 2.0}]
+        set dx [expr {([$data xMin] + [$data xMax]) / 2.0}]
+        set dy [expr {([$data yMin] + [$data yMax]) / 2.0}]
+        set side [lindex [lsort -real -index 1 [list [list W [expr {$cx - $x0}]] [list E [expr {$x1 - $cx}]] \
+            [list S [expr {$cy - $y0}]] [list N [expr {$y1 - $cy}]]]] 0 0]
+        if {$side ne $pin_side} continue
+        if {$side in {W E}} {
+            set end [expr {$cy > $dy ? "N" : "S"}]
+        } else {
+            set end [expr {$cx > $dx ? "E" : "W"}]
+        }
+        if {$end eq $clock_end} { return $orient }
+    }
+    error "No orientation of [$inst getName] puts its pins on $pin_side with the clock at $clock_end"
+}
+
+proc put_macro {inst x y pin_side clock_end} {
+    set orient [orient_macro $inst $pin_side $clock_end]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "Placed %s at %.3f %.3f %s" [$inst getName] $x $y $orient]
+}
+
+set macro_width [um [[[dict get $buffers aeven] getMaster] getWidth]]
+set macro_height [um [[[dict get $buffers aeven] getMaster] getHeight]]
+set north_y [expr {$core_top - $macro_height}]
+set channels {}
+
+# Place buffers A and B in the north row west of the keep-out, in facing pairs with the clock at the south mouth
+set x $core_left
+foreach buffer {a b} {
+    put_macro [dict get $buffers ${buffer}even] $x $north_y E S
+    put_macro [dict get $buffers ${buffer}odd] [expr {$x + $macro_width + $channel_width}] $north_y W S
+    lappend channels [list [expr {$x + $macro_width}] $north_y [expr {$x + $macro_width + $channel_width}] $core_top]
+    set x [expr {$x + 2 * $macro_width + $channel_width}]
+}
+
+# Place tables 0 and 1 in the north row east of the keep-out
+set x [expr {$core_right - 2 * $macro_width - $channel_width}]
+put_macro [dict get $tables 0] $x $north_y E S
+put_macro [dict get $tables 1] [expr {$x + $macro_width + $channel_width}] $north_y W S
+lappend channels [list [expr {$x + $macro_width}] $north_y [expr {$x + $macro_width + $channel_width}] $core_top]
+
+# Turn tables 2 and 3 into the south-east corner, facing an east-west channel that opens to the west
+set x [expr {$core_right - $macro_height}]
+put_macro [dict get $tables 2] $x $core_bottom N W
+put_macro [dict get $tables 3] $x [expr {$core_bottom + $macro_width + $channel_width}] S W
+lappend channels [list $x [expr {$core_bottom + $macro_width}] $core_right [expr {$core_bottom + $macro_width + $channel_width}]]
+
+# Place the peak list west of the keep-out, pins toward it
+set list_master [$peak_list getMaster]
+set list_x [expr {$keepout_left - $peak_list_clearance - [um [$list_master getWidth]]}]
+set list_y [expr {$keepout_y - [um [$list_master getHeight]] / 2.0}]
+put_macro $peak_list $list_x $list_y E N
+
+# Block placement in the keep-out and the channels
+set blockage [odb::dbBlockage_create $block {*}[lmap value $keepout {dbu $value}]]
+foreach channel $channels {
+    odb::dbBlockage_create $block {*}[lmap value $channel {dbu $value}]
+}
+
+# Block routing on M1 to M4 in the keep-out
+set tech [ord::get_db_tech]
+foreach layer $keepout_routing_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $keepout {dbu $value}]
+}
+
+# Cut rows out of the keep-out and the channels
+foreach area [linsert $channels 0 $keepout] {
+    lassign [lmap value $area {dbu $value}] ax0 ay0 ax1 ay1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] rx0 ry0 rx1 ry1
+        if {$ry1 <= $ay0 || $ry0 >= $ay1 || $rx1 <= $ax0 || $rx0 >= $ax1} continue
+        set name [$row getName]
+        set row_site [$row getSite]
+        set step [$row getSpacing]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        set left_sites [expr {($ax0 - $rx0) / $step}]
+        if {$left_sites > 0} {
+            odb::dbRow_create $block ${name}_w $row_site $rx0 $ry0 $orient HORIZONTAL $left_sites $step
+        }
+        set start [expr {$rx0 + $step * int(ceil(double($ax1 - $rx0) / $step))}]
+        set right_sites [expr {($rx1 - $start) / $step}]
+        if {$right_sites > 0} {
+            odb::dbRow_create $block ${name}_e $row_site $start $ry0 $orient HORIZONTAL $right_sites $step
+        }
+    }
+}
+
+# Place pins on one edge at fixed steps
+proc place_edge {ports edge layer start step} {
+    global die_width die_height
+    set position $start
+    foreach port $ports {
+        switch $edge {
+            W { set location [list 0 $position] }
+            E { set location [list $die_width $position] }
+            S { set location [list $position 0] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$edge eq "S" ? $position + $step : $position - $step}]
+    }
+    return $position
+}
+
+# List the bits of a bus, lowest first
+proc bits {name width} {
+    set result {}
+    for {set i 0} {$i < $width} {incr i} { lappend result "$name\[$i\]" }
+    return $result
+}
+
+# Put ingress on the west and egress on the east at the same heights, between the east macros
+set stream_top [expr {$north_y - 2.0}]
+set ingress [concat [bits s_axis_tdata 32] s_axis_tvalid s_axis_tready]
+set egress [concat [bits m_axis_tdata 32] m_axis_tvalid m_axis_tready]
+set stream_bottom [place_edge $ingress W $edge_pin_layer $stream_top $stream_pin_pitch]
+place_edge $egress E $edge_pin_layer $stream_top $stream_pin_pitch
+set turned_top [expr {$core_bottom + 2 * $macro_width + $channel_width}]
+if {$stream_bottom < $turned_top + 2.0} {
+    error "Egress pins reach down to y $stream_bottom, beside the turned tables"
+}
+
+# Put frame timer, clock and reset on the west below the ingress
+set west_ports [concat sym_strobe [bits sym_num 8] clk rst_n]
+place_edge $west_ports W $edge_pin_layer [expr {$stream_bottom - $west_pin_pitch}] $west_pin_pitch
+
+# Put APB and test on the south, west of the turned tables
+set south_ports [concat pclk presetn psel penable pwrite [bits paddr 16] [bits pwdata 32] [bits prdata 32] pready pslverr \
+    test_mode scan_en [bits scan_in 8] [bits scan_out 8]]
+set south_end [place_edge $south_ports S $south_pin_layer [expr {$core_left + $south_pin_start}] $south_pin_pitch]
+if {$south_end > $core_right - $macro_height} {
+    error "South pins reach x $south_end, under the turned tables"
+}
+
+save_stage 1_floorplan
