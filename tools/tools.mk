@@ -1,0 +1,5 @@
+# Gannet-CFR tool commands
+
+FLOW_THREADS ?= 4
+FLOW_SYNTH = gatesyn tools/synth.tcl
+FLOW_PNR = laypnr -exit -no_splash -threads $(FLOW_THREADS)
