@@ -13,6 +13,8 @@ set_clock_uncertainty -hold 10 [get_clocks pclk]
 # Test mode
 # Hold test_mode low because it only selects the scan configuration.
 set_case_analysis 0 [get_ports test_mode]
+# Hold scan_en low because the block never shifts while it runs; the shift mode times the chains.
+set_case_analysis 0 [get_ports scan_en]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -47,8 +49,8 @@ set_output_delay {*}$clk_reference -max 326 $stream_outputs
 set_output_delay {*}$clk_reference -min 0 $stream_outputs
 
 # Scan ports
-set_input_delay {*}$clk_reference -max 366 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$clk_reference -min 0 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$clk_reference -max 366 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_reference -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_reference -max 326 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_reference -min 0 [get_ports {scan_out[*]}]
 
@@ -75,8 +77,5 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Bound the acknowledge and read data back to the APB registers likewise.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [all_registers -clock pclk]
-# Give read data that leaves by prdata the APB output budget instead, because the APB side qualifies it with pready
-# and it is stable while the request is up.
-set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks clk] -to $apb_outputs
 # Hold across the handshake is covered by the synchronisers and the held data.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

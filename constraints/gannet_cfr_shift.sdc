@@ -65,8 +65,5 @@ set_max_delay $shift_period -ignore_clock_latency -from [get_clocks pclk] -to [g
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Bound the acknowledge and read data back to the APB registers likewise.
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [all_registers -clock pclk]
-# Give read data that leaves by prdata the APB output budget instead, because the APB side qualifies it with pready
-# and it is stable while the request is up.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to $apb_outputs
 # Hold across the handshake is covered by the synchronisers and the held data.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,8 +1,8 @@
 Gannet-CFR specification
 ========================
 
-.. |C| replace:: see the RTL
-.. |L| replace:: see the RTL
+.. |C| replace:: 12
+.. |L| replace:: 3 (5 at two lanes)
 
 Gannet-CFR reduces the crest factor of one OFDM carrier of 2,048 subcarriers at
 30.72 Msps. It stores each symbol, finds its peaks and subtracts a scaled

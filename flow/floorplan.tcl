@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
     if {$master eq $peak_list_master} {
         set peak_list $inst
     } elseif {$master eq $buffer_master && [regexp $buffer_pattern $name -> buffer half_name]} {
-        dict set buffers $buffer$half_name $inst
+        dict set buffers [dict get $buffer_letters $buffer][dict get $half_names $half_name] $inst
     } elseif {$master eq $table_master && [regexp $table_pattern $name -> table]} {
         dict set tables $table $inst
     }

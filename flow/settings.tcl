@@ -29,8 +29,11 @@ set peak_list_clearance 12.0
 set buffer_master fakeram_256x128
 set table_master fakeram_256x128
 set peak_list_master fakeram_32x46
-set buffer_pattern {buffer_?([ab])\W.*(even|odd)}
-set table_pattern {table\D*([0-3])\W}
+# Buffer index 0 and 1 are buffers A and B, macro 0 and 1 hold the even and odd words
+set buffer_pattern {g_buffer\\?\[([01])\\?\]\.g_macro\\?\[([01])\\?\]}
+set buffer_letters {0 a 1 b}
+set half_names {0 even 1 odd}
+set table_pattern {u_table([0-3])\.}
 
 # Pins
 set edge_pin_layer M4
