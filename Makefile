@@ -1,0 +1,66 @@
+# Gannet-CFR build
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/gannet_cfr.toml
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+include tools/sim.mk
+include flow/flow.mk
+-include tools/equiv.mk
+
+.PHONY: all model-test cases-check bench bench-lanes2 lanes3-refused function early check-floorplan ci signoff clean
+
+all: place
+
+# Reference model and vectors
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+cases-check:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	cp -r model build/cases-check/model
+	cd build/cases-check && mkdir -p tests/cases && $(PYTHON) model/make_cases.py > make_cases.log
+	diff -r -q build/cases-check/tests/cases tests/cases
+	@echo "cases: tests/cases matches its generator"
+
+# Testbench runs in the simulator
+bench:
+	$(PYTHON) scripts/run_bench.py --sim "$(SIM_RUN)" --out build/bench
+
+bench-lanes2:
+	$(PYTHON) scripts/run_bench.py --sim "$(SIM_RUN)" --out build/bench-lanes2 --define GANNET_LANES=2 --only "+case=smoke2"
+
+# Three lanes must stop elaboration
+LANES_REFUSED ?= 3
+lanes3-refused:
+	@mkdir -p build
+	@if $(SIM_ELAB) +define+GANNET_LANES=$(LANES_REFUSED) $(wildcard tb/models/*.sv) $(RTL) --top gannet_cfr > build/lanes3.log 2>&1; then \
+	    echo "lanes3: elaboration passed at LANES = 3"; exit 1; fi
+	@grep -q "LANES" build/lanes3.log || { echo "lanes3: elaboration failed for another reason"; cat build/lanes3.log; exit 1; }
+	@echo "lanes3: LANES = 3 refused at elaboration"
+
+# Sign-off checks that need only the sources
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# Constraints and taps on the placed design
+early: $(FLOW_BUILD)/6_detail_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/6_detail_place.def --out build/signoff-early
+
+check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
+	$(PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/6_detail_place.def --chains
+
+ci: model-test cases-check bench bench-lanes2 lanes3-refused function place check-floorplan equiv early
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf build/gannet_cfr build/bench build/bench-lanes2 build/cases-check build/signoff*
+
+# Layout picture of the placed design, committed in runs/
+runs/placed.png: $(FLOW_BUILD)/6_detail_place.odb scripts/layout_image.tcl
+	LAYOUT_DEF=$(FLOW_BUILD)/6_detail_place.def LAYOUT_PNG=$@ LAYOUT_UM_PER_PIXEL=0.45 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_image.tcl > build/layout_image.log 2>&1
