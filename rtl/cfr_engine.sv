@@ -369,7 +369,6 @@ module cfr_engine #(
     end
   end
 
-`ifndef SYNTHESIS
   // Check buffer port use and the start handshake
   always_ff @(posedge clk) begin
     if (!rst) begin
@@ -381,6 +380,5 @@ module cfr_engine #(
         else $error("stall at the start or end of a symbol");
     end
   end
-`endif
 
 endmodule

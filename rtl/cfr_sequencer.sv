@@ -422,7 +422,6 @@ module cfr_sequencer #(
   assign write_word = stage_word[WRITE_STAGE];
 
 
-`ifndef SYNTHESIS
   // Check that no buffer word is read while its write-back is pending
   always_ff @(posedge clk) begin
     if (!rst && buffer_read) begin
@@ -432,6 +431,5 @@ module cfr_sequencer #(
       end
     end
   end
-`endif
 
 endmodule

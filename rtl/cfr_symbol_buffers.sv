@@ -96,15 +96,12 @@ module cfr_symbol_buffers (
     end
   end
 
-`ifndef SYNTHESIS
   // Check that the stream never reaches into the engine's buffer
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (owner_engine[b] & ((|stream_drain[b]) | (refill_write & (refill_buffer == 1'(b))))) begin
-        $error("stream access to symbol buffer %0d while the engine owns it", b);
-      end
+      assert ((owner_engine[b] & ((|stream_drain[b]) | (refill_write & (refill_buffer == 1'(b))))) !== 1'b1)
+        else $error("stream access to symbol buffer %0d while the engine owns it", b);
     end
   end
-`endif
 
 endmodule
