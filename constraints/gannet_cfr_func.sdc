@@ -49,10 +49,17 @@ set_output_delay {*}$clk_reference -max 326 $stream_outputs
 set_output_delay {*}$clk_reference -min 0 $stream_outputs
 
 # Scan ports
-set_input_delay {*}$clk_reference -max 366 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_reference -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_reference -max 326 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_reference -min 0 [get_ports {scan_out[*]}]
+# Chains 0 to 6 hold clk flops and chain 7 the pclk flops, so each port is timed against its chain's clock.
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_reference -max 366 $clk_scan_in
+set_input_delay {*}$clk_reference -min 0 $clk_scan_in
+set_output_delay {*}$clk_reference -max 326 $clk_scan_out
+set_output_delay {*}$clk_reference -min 0 $clk_scan_out
+set_input_delay {*}$pclk_reference -max 366 [get_ports {scan_in[7]}]
+set_input_delay {*}$pclk_reference -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$pclk_reference -max 326 [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_reference -min 0 [get_ports {scan_out[7]}]
 
 # APB
 set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*]}]

@@ -55,6 +55,33 @@ proc output_net {iterm name} {
     return $net
 }
 
+# Remove a net that now drives nothing, with the tie-off and port buffers behind it, so that no second driver
+# keeps the port's name
+proc remove_dead_driver {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        if {[llength [$input getITerms]] > 0 || [llength [$input getBTerms]] > 0} {
+            set loads 0
+            foreach iterm [$input getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+            if {$loads > 0 || [llength [$input getBTerms]] > 0} continue
+        }
+        remove_dead_driver $input
+    }
+}
+
 # Stitch each chain from scan_in to scan_out through SI and QN
 set chain_index 0
 foreach chain $chains {
@@ -83,14 +110,7 @@ foreach chain $chains {
     $out_term disconnect
     $out_term connect $source
     if {$old_net ne "NULL"} {
-        set iterms [$old_net getITerms]
-        if {[llength $iterms] == 1} {
-            set tie [[lindex $iterms 0] getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
-        }
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-            odb::dbNet_destroy $old_net
-        }
+        remove_dead_driver $old_net
     }
     puts [format "Chain %d: %d flops, %s to %s" $chain_index [llength $flops] \
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]

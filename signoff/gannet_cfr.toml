@@ -26,3 +26,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the APB front end starts a transfer at psel and completes it no earlier than its access phase, so penable carries nothing it needs"
+
+# Resets, each through a two-flop synchroniser into each domain it acts in
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core_clk.stage1", "u_reset_core_pclk.stage1"]
+modes = ["func"]
+reason = "asynchronous core reset pin, synchronised into clk and into pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_apb_clk.stage1", "u_reset_apb_pclk.stage1"]
+modes = ["func"]
+reason = "asynchronous APB reset pin, synchronised into pclk and into clk"
+
+# APB crossing, four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.host_request", "u_regfile.host_acknowledge"]
+reason = "request from pclk to clk and acknowledge back, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.host_address", "u_apb_slave.host_wdata", "u_apb_slave.host_write"]
+reason = "held stable while the request is up; the clk side reads them only after its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.host_rdata", "u_regfile.host_error"]
+reason = "held stable while the acknowledge is up; the pclk side reads them only after its synchronised acknowledge"
