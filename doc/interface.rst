@@ -158,7 +158,8 @@ Ports
      - 8
      - both
      - south
-     - Scan chain inputs. Unconnected in the RTL, because the chains are
+     - Scan chain inputs. Chains 0 to 6 hold ``clk`` flops and chain 7 the
+       ``pclk`` flops. Unconnected in the RTL, because the chains are
        stitched after placement.
    * - ``scan_out``
      - out
@@ -168,7 +169,9 @@ Ports
      - Scan chain outputs. Tied low in the RTL.
 
 In ``func`` the stream and frame-timer inputs have an input delay of 366 ps and
-the stream outputs an output delay of 326 ps against ``clk``. The APB ports
+the stream outputs an output delay of 326 ps against ``clk``. The scan ports
+have the same budgets against the clock of their chain, and ``scan_en`` and
+``test_mode`` are held at 0. The APB ports
 have 5 ns against ``pclk``. In ``shift`` every port has 40% of the 10 ns
 period. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
 8 fF.
