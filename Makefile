@@ -9,7 +9,7 @@ include tools/sim.mk
 include flow/flow.mk
 -include tools/equiv.mk
 
-.PHONY: all model-test cases-check bench bench-lanes2 lanes3-refused function early check-floorplan ci signoff clean
+.PHONY: all model-test cases-check bench bench-lanes2 lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl
 
 all: place
 
@@ -52,7 +52,7 @@ early: $(FLOW_BUILD)/6_detail_place.odb
 check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	$(PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/6_detail_place.def --chains
 
-ci: model-test cases-check bench bench-lanes2 lanes3-refused function place check-floorplan equiv early
+ci: model-test cases-check bench bench-lanes2 lanes3-refused xcheck-rtl function place check-floorplan scan-shift xcheck equiv early
 
 signoff: final
 	$(SIGNOFF) run $(CONFIG)
@@ -64,3 +64,15 @@ clean:
 runs/placed.png: $(FLOW_BUILD)/6_detail_place.odb scripts/layout_image.tcl
 	LAYOUT_DEF=$(FLOW_BUILD)/6_detail_place.def LAYOUT_PNG=$@ LAYOUT_UM_PER_PIXEL=0.45 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash scripts/layout_image.tcl > build/layout_image.log 2>&1
+
+# Own checks on a gate-level netlist: scan shift through every chain, and no unknown control output after reset
+LAYOUT_DEF ?= $(FLOW_BUILD)/6_detail_place.def
+
+scan-shift: $(LAYOUT_DEF)
+	$(PYTHON) scripts/scan_shift.py --def $(LAYOUT_DEF) --sim "$(SIM_RUN)" --out build/scan_shift
+
+xcheck: $(LAYOUT_DEF)
+	$(PYTHON) scripts/xcheck.py --def $(LAYOUT_DEF) --sim "$(SIM_RUN)" --out build/xcheck
+
+xcheck-rtl:
+	$(PYTHON) scripts/xcheck.py --rtl --sim "$(SIM_RUN)" --out build/xcheck-rtl
