@@ -5,9 +5,16 @@ open_stage 5_scan_stitch
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Repair slew, capacitance and fanout, then legalise
+# Put a buffer on every port, so that no port meets logic straight
+buffer_ports
+
+# Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+
+# Repair setup at SS, then legalise
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

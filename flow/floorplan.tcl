@@ -92,8 +92,28 @@ proc orient_macro {inst pin_side clock_end} {
     error "No orientation of [$inst getName] puts its pins on $pin_side with the clock at $clock_end"
 }
 
+# Move a position so that a pin at the given offset lies on a track, up or down
+proc snap_to_track {position pin_offset down} {
+    global pin_track_offset pin_track_pitch
+    set steps [expr {($position + $pin_offset - $pin_track_offset) / $pin_track_pitch}]
+    set steps [expr {$down ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+    expr {round(($steps * $pin_track_pitch + $pin_track_offset - $pin_offset) * 1000) / 1000.0}
+}
+
 proc put_macro {inst x y pin_side clock_end} {
+    global core_right core_top
     set orient [orient_macro $inst $pin_side $clock_end]
+
+    # Put the pins on M4 rows, and on M5 columns where they face north or south, or the router finds no way in
+    set box [$inst getBBox]
+    set pin [[$inst findITerm rd_out\[0\]] getBBox]
+    set pin_x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set pin_y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set y [snap_to_track $y $pin_y [expr {$y + [um [$box getDY]] > $core_top - 0.001}]]
+    if {$pin_side in {N S}} {
+        set x [snap_to_track $x $pin_x [expr {$x + [um [$box getDX]] > $core_right - 0.001}]]
+    }
+
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "Placed %s at %.3f %.3f %s" [$inst getName] $x $y $orient]

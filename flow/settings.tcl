@@ -8,9 +8,10 @@ set build_dir $::env(BUILD_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
 set constraints_dir [file normalize $flow_dir/../constraints]
 set func_sdc $constraints_dir/gannet_cfr_func.sdc
+set shift_sdc $constraints_dir/gannet_cfr_shift.sdc
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
-set thread_count 4
+set thread_count 8
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
 
 # Floorplan
@@ -24,6 +25,8 @@ set keepout_routing_layers {M1 M2 M3 M4}
 set keepout_band_margin 2.0
 set keepout_macro_clearance 10.0
 set peak_list_clearance 12.0
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
 
 # Macro instances by master and path
 set buffer_master fakeram_256x128
@@ -80,3 +83,30 @@ set scan_en_trunk_buffer BUFx8_ASAP7_75t_L
 set place_density 0.60
 set place_pad_left 0
 set place_pad_right 0
+
+# Timing repair
+set repair_corners {SS FF}
+set setup_margin 10.0
+set hold_margin 12.0
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30.0
+set small_clock_buffer BUFx8_ASAP7_75t_L
+
+# Global and detailed route
+set congestion_iterations 100
+set bottom_routing_layer M2
+set top_routing_layer M7
+set detail_route_iterations 64
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Final views
+set picture_width 1200
+set view_corners {SS FF TT}
+set physical_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set rc_rules $platform/rcx_patterns.rules
