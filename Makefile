@@ -9,7 +9,7 @@ include tools/sim.mk
 include flow/flow.mk
 -include tools/equiv.mk
 
-.PHONY: all model-test cases-check bench bench-lanes2 lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl
+.PHONY: all model-test cases-check bench bench-lanes2 lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report
 
 all: place
 
@@ -54,8 +54,26 @@ check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 
 ci: model-test cases-check bench bench-lanes2 lanes3-refused xcheck-rtl function place check-floorplan scan-shift xcheck equiv early
 
-signoff: final
-	$(SIGNOFF) run $(CONFIG)
+# Whole sign-off of the final layout, then the project's own checks on it
+FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def
+
+signoff: final handoff
+	$(SIGNOFF) run $(CONFIG); status=$$?; $(MAKE) own-checks || exit 1; exit $$status
+
+own-checks: final
+	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --chains
+	$(MAKE) scan-shift xcheck LAYOUT_DEF=$(FINAL_DEF)
+	$(MAKE) stall-report
+
+# Stall net slack and buffer depth from routed timing at SS and FF
+stall-report: final
+	@mkdir -p build/stall
+	@for corner in SS FF; do \
+	    STALL_CORNER=$$corner STALL_DEF=$(FINAL_DEF) STALL_SPEF=$(FLOW_FINAL)/$(FLOW_DESIGN)_$$corner.spef \
+	    STALL_SDC=constraints/gannet_cfr_func.sdc openroad -exit -no_splash scripts/stall_report.tcl \
+	        > build/stall/$$corner.log 2>&1 || { tail -5 build/stall/$$corner.log; exit 1; }; \
+	    grep '^STALL' build/stall/$$corner.log || { echo "stall report: no figures at $$corner"; exit 1; }; \
+	done
 
 clean:
 	rm -rf build/gannet_cfr build/bench build/bench-lanes2 build/cases-check build/signoff*

@@ -22,6 +22,9 @@ SOUTH = (["pclk", "presetn", "psel", "penable", "pwrite", "pready", "pslverr", "
 failures = []
 
 
+SLVT_SHARE_MAX = 0.28
+
+
 def check(condition, message):
     print(("ok    " if condition else "FAIL  ") + message)
     if not condition:
@@ -115,8 +118,21 @@ def read_def(path):
         half = width / 2
         layout["special"].append((layer, (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half,
                                           max(y0, y1) + half)))
+    layout["wires"] = []
     for match in re.finditer(r"^\s*- (\S+)(.*?);", section(text, "NETS"), re.S | re.M):
-        layout["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        connections, _, routing = match.group(2).partition("+ ROUTED")
+        layout["nets"][match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", connections)
+        for segment in re.split(r"\bNEW\b", routing):
+            layer = re.match(r"\s*(M\d)", segment)
+            if not layer:
+                continue
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment):
+                last = points[-1] if points else (0.0, 0.0)
+                points.append((last[0] if x == "*" else float(x) / unit, last[1] if y == "*" else float(y) / unit))
+            for a, b in zip(points, points[1:] or points):
+                layout["wires"].append((layer.group(1), (min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]),
+                                                         max(a[1], b[1]))))
     return layout
 
 
@@ -146,6 +162,8 @@ def check_floorplan(layout, settings, sizes, lef_pins, low, high):
               f"keep-out blocks routing on {layer}")
         inside = [rect for wire_layer, rect in layout["special"] if wire_layer == layer and overlaps(rect, keepout)]
         check(not inside, f"no supply wire on {layer} in the keep-out ({len(inside)} found)")
+        inside = [rect for wire_layer, rect in layout["wires"] if wire_layer == layer and overlaps(rect, keepout)]
+        check(not inside, f"no signal wire or via on {layer} in the keep-out ({len(inside)} found)")
     check(not any(overlaps(row, keepout) for row in layout["rows"]), "no row in the keep-out")
     placed = {name: (master, footprint(sizes[master], origin, orient), origin, orient)
               for name, (master, origin, orient) in layout["components"].items() if origin and master in sizes}
@@ -194,6 +212,14 @@ def check_floorplan(layout, settings, sizes, lef_pins, low, high):
         check(not cells, f"channel beside {name} holds no cells ({len(cells)} found)")
         check(not any(overlaps(row, channel) for row in layout["rows"]), f"channel beside {name} holds no rows")
 
+    # Threshold voltage share
+    cells = [master for master, _, _ in layout["components"].values()
+             if not master.startswith(("TAPCELL", "FILLER", "DECAP", "fakeram"))]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = slvt / len(cells) if cells else 1.0
+    check(cells and share <= SLVT_SHARE_MAX, f"SLVT share {100 * share:.1f}% of {len(cells)} cells is at most "
+          f"{100 * SLVT_SHARE_MAX:.0f}%")
+
     # Pin sides and bit order
     pins = layout["pins"]
     def edge(name):
@@ -229,28 +255,38 @@ def check_chains(layout, settings):
     check(not plain, f"every flop is a scan flop ({len(plain)} plain)")
     seen = set()
     count = int(settings["scan_chains"][0])
+    # Follow buffers, including hold buffers that repair put into a chain, to the next SI pin or scan_out
+    def reach(net, chain):
+        found = []
+        frontier = [net]
+        visited = set()
+        while frontier:
+            current = frontier.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN" and pin == f"scan_out[{chain}]":
+                    found.append(("PIN", pin))
+                elif pin == "SI":
+                    found.append((inst, "SI"))
+                elif pin == "A" and inst in components and re.match(r"(BUF|HB|INV)", components[inst][0]):
+                    frontier.append(net_of.get((inst, "Y")))
+        return found
+
     for chain in range(count):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
         order = []
-        while net is not None:
-            buffers = [inst for inst, pin in loads.get(net, []) if pin == "A"
-                       and inst in components and re.match(r"(BUF|HB)", components[inst][0])]
-            following = [inst for inst, pin in loads.get(net, []) if pin == "SI"]
-            if not following and ("PIN", f"scan_out[{chain}]") in loads.get(net, []):
-                break
-            if not following and len(buffers) == 1:
-                net = net_of.get((buffers[0], "Y"))
-                continue
-            if len(following) != 1 or following[0] in order:
-                break
-            order.append(following[0])
-            net = net_of.get((following[0], "QN"))
         ends = False
-        while net is not None and not ends:
-            ends = ("PIN", f"scan_out[{chain}]") in loads.get(net, [])
-            buffers = [inst for inst, pin in loads.get(net, []) if pin == "A"
-                       and inst in components and re.match(r"(BUF|HB)", components[inst][0])]
-            net = net_of.get((buffers[0], "Y")) if buffers and not ends else None
+        while net is not None:
+            found = reach(net, chain)
+            if found == [("PIN", f"scan_out[{chain}]")]:
+                ends = True
+                break
+            if len(found) != 1 or found[0][0] in order:
+                break
+            order.append(found[0][0])
+            net = net_of.get((found[0][0], "QN"))
         check(ends and order, f"chain {chain} runs from scan_in to scan_out through {len(order)} flops")
         if order:
             check(settings["synchroniser_first_stage"][0] not in order[-1],

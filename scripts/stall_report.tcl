@@ -1,0 +1,68 @@
+# Stall net report at one corner
+
+# Read the kit's views of the corner, the routed layout, its parasitics and the constraints
+set platform /opt/orfs/flow/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set corner $::env(STALL_CORNER)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_32x46.lef
+foreach vt {LVT SLVT} {
+    foreach group [list SIMPLE_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                       AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz \
+                       SEQ_${vt}_${corner}_nldm_220123.lib] {
+        read_liberty $lib_dir/asap7sc7p5t_$group
+    }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_32x46.lib
+read_def $::env(STALL_DEF)
+if {[info exists ::env(STALL_SPEF)] && $::env(STALL_SPEF) ne ""} {
+    read_spef $::env(STALL_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(STALL_SDC)
+set_propagated_clock [all_clocks]
+
+# Find the stall register
+set stall_cells [get_cells -quiet {u_engine.u_peak_finder.u_queue.stall*}]
+if {[llength $stall_cells] != 1} {
+    error "expected one stall register, found [llength $stall_cells]"
+}
+set stall_name [get_full_name $stall_cells]
+puts "Stall register: $stall_name"
+
+# Report the worst setup and hold paths that start at it
+report_checks -from $stall_cells -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -from $stall_cells -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1
+set from_setup [get_property [lindex [find_timing_paths -from $stall_cells -path_delay max] 0] slack]
+set from_hold [get_property [lindex [find_timing_paths -from $stall_cells -path_delay min] 0] slack]
+
+# Count the buffer and inverter stages between the register and each load
+set block [ord::get_db_block]
+set stall_inst [$block findInst $stall_name]
+set depth_max 0
+set loads 0
+proc walk {net depth} {
+    global depth_max loads
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { walk [$out getNet] [expr {$depth + 1}] }
+            }
+        } else {
+            incr loads
+            if {$depth > $depth_max} { set depth_max $depth }
+        }
+    }
+}
+foreach iterm [$stall_inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { walk [$iterm getNet] 0 }
+}
+puts [format "STALL corner %s setup_slack_ps %.1f hold_slack_ps %.1f buffer_depth %d loads %d" \
+    $corner [expr {$from_setup}] [expr {$from_hold}] $depth_max $loads]
