@@ -102,6 +102,7 @@ module cfr_egress
 
   // Egress FIFO
   logic [STORE_DEPTH-1:0][31:0] store;
+  logic [31:0]                  store_data;
   logic [3:0]                   store_read;
   logic [3:0]                   store_write;
   logic [3:0]                   store_count;
@@ -296,17 +297,29 @@ module cfr_egress
     end
   end
 
+  // Select the entry read; the pointers wrap at the last entry, so no index falls outside the store
+  always_comb begin
+    store_data = store[0];
+    for (int entry = 1; entry < STORE_DEPTH; entry++) begin
+      if (store_read == 4'(entry)) begin
+        store_data = store[entry];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_store) begin
-      m_axis_tdata <= store[store_read];
+      m_axis_tdata <= store_data;
     end else if (load_bypass) begin
       m_axis_tdata <= push_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (store_push) begin
-      store[store_write] <= push_data;
+    for (int entry = 0; entry < STORE_DEPTH; entry++) begin
+      if (store_push && store_write == 4'(entry)) begin
+        store[entry] <= push_data;
+      end
     end
   end
 
