@@ -94,3 +94,10 @@ xcheck: $(LAYOUT_DEF)
 
 xcheck-rtl:
 	$(PYTHON) scripts/xcheck.py --rtl --sim "$(SIM_RUN)" --out build/xcheck-rtl
+
+# Small copies of the final layout and congestion pictures, committed in runs/
+runs/layout.png: $(FLOW_FINAL)/$(FLOW_DESIGN).png
+	convert $< -resize 400x -colors 48 -strip $@
+
+runs/congestion.png: $(FLOW_FINAL)/$(FLOW_DESIGN).png
+	convert $(FLOW_FINAL)/$(FLOW_DESIGN)_congestion.png -resize 400x -colors 48 -strip $@

@@ -49,6 +49,26 @@ that involves an SRAM pin is an estimate.
      -
      -
      -
+   * - r04
+     - f9c6e41
+     - final views
+     - 0 (+26.8 slack)
+     - 0
+     - +11.0
+     - 0
+     - 1,147
+     - 17,166
+     - 38,031
+   * - r05
+     - f9c6e41
+     - whole sign-off
+     - 0 (+32.5 slack)
+     - 0
+     - +10.7
+     - 0
+     - 1,142 router, 3 KLayout
+     - 17,166
+     - 38,031
 
 Records
 -------
@@ -56,3 +76,7 @@ Records
 - ``r01_first_synthesis.rst``: cell count at the first synthesis and the lane count.
 - ``r02_first_placement.rst``: the scan enable budget and placed timing.
 - ``r03_function_signoff.rst``: bench, coverage and mutants on the RTL.
+- ``r04_routing.rst``: clock tree, routing, port buffers and the final figures.
+- ``r05_full_signoff.rst``: the first whole sign-off.
+- ``r06_turned_table_access.rst``: the attempts to route the turned pulse tables.
+- ``r07_stall_net.rst``: the stall net's slack and depth, and the peak-list-limit symbol.
