@@ -225,8 +225,10 @@ accepted, so one iteration stalls for at most
 
    (31 − Q) × C − 31
 
-cycles, which is 320 with Q = 4 and C = 13. Peaks after the 32nd are dropped,
-counted in ``DROPPED_PEAKS`` and never stall the scan.
+cycles, which is 320 with Q = 4 and C = 13. With C = 12 the bound is 293 cycles,
+and the registered stall and queue add two, so a unit bench of the peak finder
+measured 295 cycles at most. Peaks after the 32nd are dropped, counted in
+``DROPPED_PEAKS`` and never stall the scan.
 
 Gaps between passes
 ~~~~~~~~~~~~~~~~~~~
@@ -421,34 +423,35 @@ Floorplan and clocking
 Die
 ~~~
 
-The die is sized so that cells and macros fill 53% of the core. With about
-4,600 um² of standard cells and 11,304 um² of macros the core area is
-
-   (4,600 + 11,304) / 0.53 = 30,008 um²,
-
-and at 1.2:1 the height is √(30,008 / 1.2) = 158.1 um and the width 189.8 um.
-The floorplan script derives the outline from the cell area of the first
-synthesis and rounds it to the placement grid. The positions below use
-189.8 × 158.1 um, with the origin at the south-west corner.
+The die is sized so that cells and macros fill 53% of the core. The plan's
+estimate of about 4,600 um² of standard cells and 11,304 um² of macros gives a
+core of (4,600 + 11,304) / 0.53 = 30,008 um², 189.8 × 158.1 um at 1.2:1. The
+floorplan script takes the cell area of the synthesized netlist instead, which
+is 4,896 um² at four lanes, so the core is 191.5 × 159.6 um and the die, with a
+margin of 1.35 um, 194.2 × 162.3 um. The positions below are those of the
+layout, with the origin at the south-west corner.
 
 Monitor keep-out
 ~~~~~~~~~~~~~~~~
 
 The 18 × 18 um keep-out for the chip's process and voltage monitor is centred
-at 60% of the width and 40% of the height, at (113.9, 63.3). It spans x 104.9
-to 122.9 and y 54.3 to 72.3. It is a hard placement blockage and a routing
+at 60% of the width and 40% of the height, at (116.5, 64.9). It spans x 107.5
+to 125.5 and y 55.9 to 73.9. It is a hard placement blockage and a routing
 blockage on M1 to M4, so the buffer buses, the pulse buses and the scale
 broadcast cross it on M5 to M7.
 
 Macros
 ~~~~~~
 
-A ``fakeram_256x128`` macro is 16.72 × 84 um with all pins on one long edge.
-The macros stand in facing pairs, pins toward a 10 um channel that holds no
-cells, so a pair is 2 × 16.72 + 10 = 43.4 um across. A macro 84 um tall flush
-with the north edge reaches down to y 74.1, only 1.9 um above the keep-out.
-The band above the keep-out, from x 102.9 to 124.9, therefore holds no macro
-and no channel mouth, and no macro comes within 10 um of the keep-out.
+A ``fakeram_256x128`` macro is 16.72 × 84 um with all pins on M4 along one long
+edge. The macros stand in facing pairs, pins toward a 10 um channel that holds
+no cells, so a pair is 2 × 16.72 + 10 = 43.4 um across. A macro 84 um tall flush
+with the north edge of the core reaches down to y 76.9, only 3 um above the
+keep-out. The band above the keep-out, 2 um wider than it on each side, therefore
+holds no macro and no channel mouth, and no macro comes within 10 um of the
+keep-out. Eight upright macros would need 173.8 um of width, while the core
+offers 154.4 um outside the keep-out and its clearance, and two rows of 84 um do
+not fit the core's height, so two tables lie turned.
 
 .. list-table::
    :header-rows: 1
@@ -460,30 +463,31 @@ and no channel mouth, and no macro comes within 10 um of the keep-out.
      - Clearance to keep-out
    * - Buffer A, macros 0 and 1
      - north row, west, channel mouth south
-     - x 0 to 43.4, y 74.1 to 158.1
-     - 61.4 um
+     - x 1.4 to 44.8, y 76.9 to 160.9
+     - 62.8 um
    * - Buffer B, macros 0 and 1
      - north row, west, channel mouth south
-     - x 43.4 to 86.9, y 74.1 to 158.1
-     - 18.0 um
+     - x 44.8 to 88.2, y 76.9 to 160.9
+     - 19.3 um
    * - Tables 0 and 1
      - north row, east, channel mouth south
-     - x 146.3 to 189.8, y 74.1 to 158.1
-     - 23.5 um
+     - x 149.4 to 192.9, y 76.9 to 160.9
+     - 24.1 um
    * - Tables 2 and 3
      - south-east corner, turned, one above the other, channel mouth west
-     - x 105.8 to 189.8, y 0 to 43.4
-     - 10.8 um
+     - x 108.9 to 192.9, y 1.4 to 44.8
+     - 11.1 um
    * - Peak list (``fakeram_32x46``)
-     - engine centre
-     - set by the script (68 um²)
-     - at least 10 um
+     - engine centre, west of the keep-out
+     - x 89.5 to 95.5, y 59.3 to 70.5
+     - 12.0 um
 
-Tables 2 and 3 must stay flush with the south edge, because their clearance is
-only 0.8 um above the 10 um rule. Buffer B has 8 um of room to move east. Each
-macro is oriented so that its clock, enable, write-enable and address pins sit
-at the channel mouth, because an unbuffered clock wire 84 um up the channel
-would exceed the 60 ps slew limit of the macro's clock pin.
+Each macro is oriented so that its clock, enable, write-enable and address pins
+sit at the channel mouth, because an unbuffered clock wire 84 um up the channel
+would exceed the 60 ps slew limit of the macro's clock pin, and each is moved
+onto the M4 routing rows. The pins of the turned tables lie on a horizontal edge,
+where the kit's rules admit no clean access for the router; the markers this
+leaves are listed as open in the sign-off.
 
 The engine fills the space between the macros, with the keep-out in its
 middle. The scan and apply lanes lie between the buffers and the tables. The
@@ -514,16 +518,18 @@ Pins
 
 The egress data pins repeat the ingress bit order at the same heights. Both
 sets lie between the top of tables 2 and 3 and the bottom of the north row,
-from y 43.4 to 74.1, which is the only stretch of the east edge not occupied by
+from y 52.8 to 74.9, which is the only stretch of the east edge not occupied by
 macros.
 
 Clock tree
 ~~~~~~~~~~
 
 The ``clk`` tree starts at the west pin and runs to the engine at the centre.
-The SRAM clock pins hang on the register tree through the wrappers' clock
-gates, and gated branches serve the engine units, with the stall in their
-enables. The ``pclk`` tree serves only the APB front end near the south-west
+Each SRAM clock pin hangs on the register tree behind its wrapper's clock gate,
+balanced as a gated branch, and gated branches serve the engine units, with the
+stall in their enables. Taking the SRAM pins off the tree and hanging them back
+afterwards left them 110 ps later than the registers and more than doubled the
+hold buffers, so the tree is built with them in place. The ``pclk`` tree serves only the APB front end near the south-west
 corner. The routed timing reports the stall net's worst slack and buffer depth
 at both corners.
 
