@@ -112,9 +112,9 @@ change to the architecture is reviewed the same way.
      - serious
      - Each macro is oriented with ``clk``, ``ce_in``, ``we_in`` and
        ``addr_in`` at the channel mouth.
-     - Clock-pin slew of every macro in the first routed timing report (not
-       yet run)
-     - open
+     - The sign-off's clock check on the routed design, which holds every
+       clock pin, the macros' included, to 60 ps of slew at TT: passed (r05)
+     - closed
    * - R11
      - ``s_axis_tready`` followed ``m_axis_tready`` in the same cycle, which
        left 96.8 ps for a path across the die that needs about 215 ps.
