@@ -102,6 +102,11 @@ set bottom_routing_layer M2
 set top_routing_layer M7
 set detail_route_iterations 64
 
+# Routed ECO
+set eco_route_rounds 3
+set table_band_margin 0.1
+set table_access_layers {M4 V4 M5}
+
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
