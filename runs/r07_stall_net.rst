@@ -4,8 +4,9 @@ r07: stall net and the peak-list-limit symbol
 The stall register (``u_engine.u_peak_finder.u_queue.stall``) feeds the enables
 of the engine's clock gates and, through an AND with each request, the enables
 of the engine's buffer and table SRAM clock gates. ``make stall-report`` times
-the paths that start at it on the routed design of r04 with its extracted
-parasitics, one corner per session.
+the paths that start at it on the routed design of r08 with its extracted
+parasitics, one corner per session. The layout of r04 gave 152.7 ps and
+15.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -16,13 +17,13 @@ parasitics, one corner per session.
      - Buffer depth
      - Loads
    * - SS
-     - 152.7
-     - 41.0
+     - 162.5
+     - 45.3
      - 3
      - 17
    * - FF
-     - 446.8
-     - 15.2
+     - 455.1
+     - 17.5
      - 3
      - 17
 

@@ -69,6 +69,16 @@ that involves an SRAM pin is an estimate.
      - 1,142 router, 3 KLayout
      - 17,166
      - 38,031
+   * - r08
+     - ac31b77
+     - whole sign-off
+     - 0 (+34.2 slack)
+     - 0
+     - +7.1
+     - 0
+     - 1,499 router at the turned tables, 0 KLayout
+     - 17,166
+     - 38,031
 
 Records
 -------
@@ -80,3 +90,5 @@ Records
 - ``r05_full_signoff.rst``: the first whole sign-off.
 - ``r06_turned_table_access.rst``: the attempts to route the turned pulse tables.
 - ``r07_stall_net.rst``: the stall net's slack and depth, and the peak-list-limit symbol.
+- ``r08_final_signoff.rst``: the whole sign-off after the ECO stage, with the recorded figures.
+- ``signoff.csv``: the figures of r08, written by the sign-off command's ``--record``.
