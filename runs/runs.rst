@@ -91,4 +91,5 @@ Records
 - ``r06_turned_table_access.rst``: the attempts to route the turned pulse tables.
 - ``r07_stall_net.rst``: the stall net's slack and depth, and the peak-list-limit symbol.
 - ``r08_final_signoff.rst``: the whole sign-off after the ECO stage, with the recorded figures.
+- ``r09_own_checks.rst``: each of the project's own checks failing on a bad input.
 - ``signoff.csv``: the figures of r08, written by the sign-off command's ``--record``.
