@@ -52,3 +52,13 @@ floorplan, keep-out, pin, Vt and chain check (0 failed, SLVT 9.3% of 37,739 cell
 shift through all eight chains, no unknown control output after reset, and the
 stall net at 162.5 ps of setup slack at SS and 17.5 ps of hold slack at FF through
 three buffer stages to 17 loads.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit 6d35d2b, with its own build folder,
+rebuilt everything from synthesis and gave the same verdict with the recorded
+figures held: ``SIGNOFF OPEN gannet_cfr (not signed off): 28 passed; open:
+routing``, with ``record`` passing on all 18 figures, in 23 minutes 38 seconds.
+The own checks that follow it passed with the same figures, the stall net
+included.
