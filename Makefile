@@ -9,7 +9,7 @@ include tools/sim.mk
 include flow/flow.mk
 -include tools/equiv.mk
 
-.PHONY: all model-test cases-check bench bench-lanes2 lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report
+.PHONY: all model-test cases-check bench bench-lanes2 bench-probes lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report
 
 all: place
 
@@ -32,6 +32,12 @@ bench:
 bench-lanes2:
 	$(PYTHON) scripts/run_bench.py --sim "$(SIM_RUN)" --out build/bench-lanes2 --define GANNET_LANES=2 --only "+case=smoke2"
 
+# Count the hazards that two runs must reach, with probes bound into the design
+bench-probes:
+	$(PYTHON) scripts/run_bench.py --sim "$(SIM_RUN)" --out build/bench-probes --probes \
+	    --only "+case=table_stall +gap=0 +probe_min_stall_table1_writes=10" \
+	    --only "+case=refill_gaps +gap=0 +probe_min_refill_waits=100"
+
 # Three lanes must stop elaboration
 LANES_REFUSED ?= 3
 lanes3-refused:
@@ -52,7 +58,7 @@ early: $(FLOW_BUILD)/6_detail_place.odb
 check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	$(PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/6_detail_place.def --chains
 
-ci: model-test cases-check bench bench-lanes2 lanes3-refused xcheck-rtl function place check-floorplan scan-shift xcheck equiv early
+ci: model-test cases-check bench bench-lanes2 bench-probes lanes3-refused xcheck-rtl function place check-floorplan scan-shift xcheck equiv early
 
 # Whole sign-off of the final layout, then the project's own checks on it
 FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def
@@ -76,7 +82,7 @@ stall-report: final
 	done
 
 clean:
-	rm -rf build/gannet_cfr build/bench build/bench-lanes2 build/cases-check build/signoff*
+	rm -rf build/gannet_cfr build/bench build/bench-lanes2 build/bench-probes build/cases-check build/signoff*
 
 # Layout picture of the placed design, committed in runs/
 runs/placed.png: $(FLOW_BUILD)/6_detail_place.odb scripts/layout_image.tcl

@@ -72,7 +72,9 @@
    "+case=config_live",
    "+case=range",
    "+case=reset_core_a +reset=core +case2=reset_core_b",
-   "+case=reset_apb +reset=apb"
+   "+case=reset_apb +reset=apb",
+   "+case=table_stall +gap=0",
+   "+case=refill_gaps +gap=0"
   ]
  },
  "spec": "doc/specification.rst",

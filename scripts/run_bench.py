@@ -25,11 +25,14 @@ def main():
     parser.add_argument("--runs", default="tb/runs.txt")
     parser.add_argument("--only", action="append", default=[], help="plusargs of a run to use instead of the file")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--probes", action="store_true", help="bind the hazard counters of tb/probes into the design")
     args = parser.parse_args()
 
     design = json.load(open("design.json"))
     sources = sorted(os.path.join("tb/models", name) for name in os.listdir("tb/models"))
     sources += design["files"] + design["bench"]["files"]
+    if args.probes:
+        sources += sorted(os.path.join("tb/probes", name) for name in os.listdir("tb/probes") if name.endswith(".sv"))
     runs = args.only or [line.strip() for line in open(args.runs) if line.strip()]
     os.makedirs(args.out, exist_ok=True)
 

@@ -23,6 +23,8 @@ module gannet_cfr_tb;
   localparam realtime CORE_RESET_NS = 2000.0;
   localparam int APB_HOLD_CYCLES = 6;
   localparam int APB_RESET_CYCLES = 30;
+  localparam realtime PCLK_PERIOD_NS = 10.0;
+  localparam realtime PRESET_EDGE_NS = 0.3;
 
   // register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -41,6 +43,8 @@ module gannet_cfr_tb;
   localparam int OP_READ_ERROR = 4;
   localparam int OP_READ_KEEP = 5;
   localparam int OP_READ_SAME = 6;
+  localparam int OP_READ_AT_LEAST = 7;
+  localparam int APB_RESET_OPS = 5;
 
   // ports
   logic        clk = 1'b0;
@@ -132,6 +136,7 @@ module gannet_cfr_tb;
   realtime core_reset_time;
   bit apb_reset_armed = 1'b0;
   bit apb_reset_completed = 1'b0;
+  bit presetn_watch = 1'b0;
   bit traffic_abort = 1'b0;
 
   // egress state
@@ -192,7 +197,7 @@ module gannet_cfr_tb;
   // APB clock, phase unrelated to clk
   initial begin
     #3.217;
-    forever #5.0 pclk = ~pclk;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -350,7 +355,7 @@ module gannet_cfr_tb;
     bit aborted;
     bit write;
     write = (kind == OP_WRITE || kind == OP_WRITE_ERROR);
-    if (kind < OP_WRITE || kind > OP_READ_SAME)
+    if (kind < OP_WRITE || kind > OP_READ_AT_LEAST)
       fail($sformatf("%s: unknown operation kind %0d", origin, kind));
     if (kind == OP_READ_SAME && !kept_value.exists(address))
       fail($sformatf("%s: no value of 0x%04h kept to compare with", origin, address));
@@ -385,6 +390,12 @@ module gannet_cfr_tb;
                          address, read_data, response_text(error), kept_value[address]));
         $display("%s: 0x%04h still reads 0x%08h", origin, address, read_data);
       end
+      OP_READ_AT_LEAST: begin
+        if (error || $isunknown(read_data) || read_data < data)
+          fail($sformatf("%s: read of 0x%04h gave 0x%08h with %s, expected at least 0x%08h with OKAY", origin,
+                         address, read_data, response_text(error), data));
+        $display("%s: 0x%04h reads %0d, at least %0d", origin, address, read_data, data);
+      end
       default: if (!error)
         fail($sformatf("%s: read of 0x%04h answered OKAY (0x%08h), expected pslverr", origin, address, read_data));
     endcase
@@ -396,6 +407,10 @@ module gannet_cfr_tb;
     for (int op = 0; op < count; op++)
       apply_op(int'(words[3 * op + 1]), words[3 * op + 2][15:0], words[3 * op + 3],
                $sformatf("%s entry %0d", file_name, op));
+  endtask
+
+  task automatic apply_during(input int op, input string origin);
+    apply_op(int'(during_words[4 * op + 2]), during_words[4 * op + 3][15:0], during_words[4 * op + 4], origin);
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] value);
@@ -580,6 +595,11 @@ module gannet_cfr_tb;
                      ingress_count, traffic_count, egress_taken, expected_count));
   end
 
+  // check pready under presetn, after the power-up reset
+  always @(negedge pclk)
+    if (presetn_watch && presetn === 1'b0 && pready !== 1'b0)
+      fail($sformatf("pready is %b while presetn is asserted", pready));
+
   // rst_n with a write in flight, then the first access after it
   task automatic core_reset_event(input int op);
     logic [15:0] address;
@@ -622,7 +642,17 @@ module gannet_cfr_tb;
     $display("reset: rst_n released at %0.3f ns", $realtime);
   endtask
 
-  // presetn while a table write waits for the engine
+  // a write in the first cycle after presetn, expecting OKAY, then its read-back
+  task automatic first_write_after_presetn(input int op, input string label);
+    if (int'(during_words[4 * op + 2]) != OP_WRITE || int'(during_words[4 * op + 6]) != OP_READ)
+      fail($sformatf("during.hex entries %0d and %0d must be a write and its read-back", op, op + 1));
+    apply_during(op, {"first access after ", label});
+    apply_during(op + 1, {"read-back after ", label});
+    $display("reset: write of 0x%08h to 0x%04h in the first cycle after %s answered OKAY and read back",
+             during_words[4 * op + 4], during_words[4 * op + 3][15:0], label);
+  endtask
+
+  // presetn while a table write waits for the engine, then a pulse with the bus idle
   task automatic apb_reset_event(input int op);
     logic [15:0] address;
     logic [31:0] data;
@@ -630,6 +660,8 @@ module gannet_cfr_tb;
     bit error;
     bit aborted;
     bit completed;
+    if (op + APB_RESET_OPS > during_count)
+      fail($sformatf("the presetn event needs %0d during.hex entries from entry %0d", APB_RESET_OPS, op));
     address = during_words[4 * op + 3][15:0];
     data = during_words[4 * op + 4];
     completed = 1'b0;
@@ -646,17 +678,27 @@ module gannet_cfr_tb;
                      APB_HOLD_CYCLES));
     $display("reset: presetn asserted at %0.3f ns with the write waiting", $realtime);
 
-    // hold, then release between pclk edges
+    // hold, then release just before an edge and write in the first cycle
     repeat (APB_RESET_CYCLES) @(posedge pclk);
-    #3.3;
+    #(PCLK_PERIOD_NS - PRESET_EDGE_NS);
     presetn = 1'b1;
     apb_abort = 1'b0;
-    $display("reset: presetn released at %0.3f ns", $realtime);
-
-    // access in the first cycle after the reset, then later
-    apply_op(OP_READ, ADDR_ID, ID_VALUE, "first access after presetn", 1'b1);
+    $display("reset: presetn released at %0.3f ns, %0.1f ns before a pclk edge", $realtime, PRESET_EDGE_NS);
+    first_write_after_presetn(op + 1, "presetn");
     repeat (8) @(posedge pclk);
     apply_op(OP_READ, ADDR_ID, ID_VALUE, "access after presetn");
+
+    // pulse presetn with the bus idle, release just after an edge and write at once
+    @(posedge pclk);
+    #(PCLK_PERIOD_NS / 4.0);
+    presetn = 1'b0;
+    $display("reset: presetn asserted at %0.3f ns with the bus idle", $realtime);
+    repeat (APB_RESET_CYCLES) @(posedge pclk);
+    #PRESET_EDGE_NS;
+    presetn = 1'b1;
+    apb_free_time = $realtime;
+    $display("reset: presetn released at %0.3f ns, %0.1f ns after a pclk edge", $realtime, PRESET_EDGE_NS);
+    first_write_after_presetn(op + 3, "the second presetn");
   endtask
 
   // during.hex, reset events and engine read-backs in beat order
@@ -689,11 +731,12 @@ module gannet_cfr_tb;
             return;
           end
           apb_reset_event(op);
+          op += APB_RESET_OPS;
         end
-        else
-          apply_op(int'(during_words[4 * op + 2]), during_words[4 * op + 3][15:0], during_words[4 * op + 4],
-                   $sformatf("during.hex entry %0d (beat %0d)", op, op_beat));
-        op++;
+        else begin
+          apply_during(op, $sformatf("during.hex entry %0d (beat %0d)", op, op_beat));
+          op++;
+        end
       end
       else begin
         wait (ingress_count >= symbol_beat);
@@ -818,6 +861,7 @@ module gannet_cfr_tb;
     rst_n = 1'b1;
     #7.3;
     presetn = 1'b1;
+    presetn_watch = 1'b1;
     repeat (8) @(posedge pclk);
 
     // read the identity registers
