@@ -99,4 +99,12 @@ module cfr_ingress (
     complete_number <= hold_number;
   end
 
+  // Check that a posted word is written before the next one replaces it
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(word_ready && refill_write && !refill_grant))
+        else $error("refill word replaced before its write");
+    end
+  end
+
 endmodule
