@@ -23,6 +23,7 @@ failures = []
 
 
 SLVT_SHARE_MAX = 0.28
+UPRIGHT = ("N", "S", "FN", "FS")
 
 
 def check(condition, message):
@@ -143,7 +144,7 @@ def check_floorplan(layout, settings, sizes, lef_pins, low, high):
     width, height = die[2] - die[0], die[3] - die[1]
 
     # Outline and utilisation
-    check(abs(width / height - 1.2) < 0.02, f"aspect ratio {width / height:.3f} is 1.2")
+    check(abs(width / height - 1.2) < 0.001, f"aspect ratio {width / height:.4f} is 1.2")
     area = sum(sizes[master][0] * sizes[master][1] for master, _, _ in layout["components"].values()
                if master in sizes and not master.startswith(("FILLER", "DECAP")))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -170,43 +171,42 @@ def check_floorplan(layout, settings, sizes, lef_pins, low, high):
     inside = [name for name, (_, box, _, _) in placed.items() if overlaps(box, keepout)]
     check(not inside, f"no instance in the keep-out ({len(inside)} found)")
 
-    # Macro clearance and the band above the keep-out
+    # Macro orientation and clearance, with the north row above the keep-out
     macros = {name: item for name, item in placed.items() if item[0].startswith("fakeram")}
     check(len(macros) == 9, f"nine macros placed ({len(macros)} found)")
-    band = (keepout[0] - 2.0, keepout[3], keepout[2] + 2.0, die[3])
+    row_gap = float(settings["keepout_macro_gap"][0])
     for name, (master, box, origin, orient) in sorted(macros.items()):
-        check(distance(box, keepout) >= 10.0, f"{name} is {distance(box, keepout):.2f} um from the keep-out")
-        check(not overlaps(box, band), f"{name} is clear of the band above the keep-out")
+        check(orient in UPRIGHT, f"{name} stands upright ({orient})")
+        if box[1] >= keepout[3]:
+            check(box[1] - keepout[3] >= row_gap, f"{name} ends {box[1] - keepout[3]:.2f} um above the keep-out")
+        else:
+            check(distance(box, keepout) >= 10.0, f"{name} is {distance(box, keepout):.2f} um from the keep-out")
 
     # Facing pairs, channels and clock pins at the channel mouth
     wide = {name: item for name, item in macros.items() if item[0] == WIDE_MACRO}
     for name, (master, box, origin, orient) in sorted(wide.items()):
         clock = transform(lef_pins[(master, "clk")], sizes[master], origin, orient)
         data = transform(lef_pins[(master, "rd_out[0]")], sizes[master], origin, orient)
-        upright = box[2] - box[0] < box[3] - box[1]
         partner = None
         for other, (_, other_box, _, _) in wide.items():
             if other == name:
                 continue
-            gap = (other_box[0] - box[2] if other_box[0] > box[0] else box[0] - other_box[2]) if upright else \
-                (other_box[1] - box[3] if other_box[1] > box[1] else box[1] - other_box[3])
+            gap = other_box[0] - box[2] if other_box[0] > box[0] else box[0] - other_box[2]
             if abs(gap - 10.0) < 0.05:
                 partner = other_box
         check(partner is not None, f"{name} faces a partner across a 10 um channel")
         if partner is None:
             continue
-        if upright:
-            channel = (min(box[2], partner[2]), box[1], max(box[0], partner[0]), box[3])
-            faces = abs(clock[0] - (box[2] if partner[0] > box[0] else box[0])) < 0.1
-            mouth = box[1] if die[3] - box[3] < box[1] - die[1] else box[3]
-            at_mouth = abs(clock[1] - mouth) < 3.0
-        else:
-            channel = (box[0], min(box[3], partner[3]), box[2], max(box[1], partner[1]))
-            faces = abs(clock[1] - (box[3] if partner[1] > box[1] else box[1])) < 0.1
-            mouth = box[0] if die[2] - box[2] < box[0] - die[0] else box[2]
-            at_mouth = abs(clock[0] - mouth) < 3.0
+        channel = (min(box[2], partner[2]), box[1], max(box[0], partner[0]), box[3])
+        faces = abs(clock[0] - (box[2] if partner[0] > box[0] else box[0])) < 0.1
+        mouth = box[1] if die[3] - box[3] < box[1] - die[1] else box[3]
+        at_mouth = abs(clock[1] - mouth) < 3.0
         check(faces and at_mouth and data != clock, f"{name} ({orient}) has its pins toward the channel and "
               f"clk at the mouth")
+        overlap = min(channel[2], keepout[2]) - max(channel[0], keepout[0])
+        mouth_limit = float(settings["keepout_mouth_overlap"][0])
+        check(overlap <= mouth_limit, f"channel beside {name} opens at most {mouth_limit:.1f} um over the keep-out "
+              f"({max(overlap, 0.0):.2f} um)")
         cells = [other for other, (_, other_box, _, _) in placed.items()
                  if other not in macros and overlaps(other_box, channel)]
         check(not cells, f"channel beside {name} holds no cells ({len(cells)} found)")

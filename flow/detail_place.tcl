@@ -8,6 +8,14 @@ file mkdir $report_dir
 # Put a buffer on every port, so that no port meets logic straight
 buffer_ports
 
+# Keep each port's net to its one buffer, because timing repair after the tree removed some port buffers.
+# Clock ports and the scan enable, which feeds its own trunk of buffers, stay free for the tree and repair.
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getName] in {clk pclk} || [llength [$net getITerms]] != 1} continue
+    $net setDoNotTouch 1
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

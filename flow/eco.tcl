@@ -53,101 +53,42 @@ if {[extract_and_time]} {
     extract_and_time
 }
 
-# Find the pin bands and nets of the turned tables, whose markers stay
-set table_bands {}
-set table_nets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $table_master} continue
-    if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
-    set band {}
-    foreach term [$inst getITerms] {
-        if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
-        if {[$term getNet] ne "NULL"} { dict set table_nets [[$term getNet] getName] 1 }
-        set box [$term getBBox]
-        if {$band eq ""} {
-            set band [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        } else {
-            lassign $band x0 y0 x1 y1
-            set band [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-        }
-    }
-    set margin [dbu $table_band_margin]
-    lassign $band x0 y0 x1 y1
-    lappend table_bands [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-    puts [format "Pin band of %s: %.3f %.3f %.3f %.3f um" [$inst getName] [um $x0] [um $y0] [um $x1] [um $y1]]
-}
-
-# Check the routed design and return the signal nets of markers away from the turned tables
-# A table net's marker on the pins' access layers stays, because routing it again only moves it along the pin edge.
-proc stray_marker_nets {round} {
-    global report_dir table_bands table_nets table_access_layers
+# Check the routed design and return the signal nets of its markers
+proc marker_nets {round} {
+    global report_dir
     set block [ord::get_db_block]
     drt::check_drc -output_file $report_dir/eco_drc_$round.rpt -marker_name eco_$round
     set markers [[$block findMarkerCategory eco_$round] getAllMarkers]
     set nets {}
-    set stray 0
     foreach marker $markers {
-        set box [$marker getBBox]
-        set banded 0
-        foreach band $table_bands {
-            lassign $band x0 y0 x1 y1
-            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                set banded 1
-                break
-            }
-        }
-        if {$banded} continue
-        set marker_nets {}
         foreach source [$marker getSources] {
             if {[$source getTypeName] ne "dbNet"} continue
             if {[$source isSpecial] || [$source getSigType] in {POWER GROUND}} continue
-            lappend marker_nets [$source getName]
+            lappend nets [$source getName]
         }
-        if {$marker_nets eq ""} continue
-        set layer [$marker getTechLayer]
-        set layer_name [expr {$layer eq "NULL" ? "-" : [$layer getName]}]
-        set tabled 0
-        foreach name $marker_nets {
-            if {[dict exists $table_nets $name] && $layer_name in $table_access_layers} { set tabled 1 }
-        }
-        if {$tabled} continue
-        incr stray
-        puts [format "  stray marker on %s at %.3f %.3f um: %s" $layer_name \
-            [um [$box xMin]] [um [$box yMin]] [join $marker_nets {, }]]
-        lappend nets {*}$marker_nets
     }
     set nets [lsort -unique $nets]
-    puts [format "Round %d: %d markers, %d stray on %d nets" $round [llength $markers] $stray [llength $nets]]
+    puts [format "Round %d: %d markers on %d signal nets" $round [llength $markers] [llength $nets]]
     return $nets
 }
 
-# Route the nets of stray markers again, a bounded number of rounds
-set stray_nets [stray_marker_nets 0]
-set first_count [llength $stray_nets]
+# Route the nets of markers again, a bounded number of rounds
+set marker_nets_left [marker_nets 0]
+set first_count [llength $marker_nets_left]
 set rerouted 0
-for {set round 1} {$round <= $eco_route_rounds && [llength $stray_nets]} {incr round} {
+for {set round 1} {$round <= $eco_route_rounds && [llength $marker_nets_left]} {incr round} {
     global_route -start_incremental
-    foreach name $stray_nets {
+    foreach name $marker_nets_left {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-
-    # Hold the other table nets while routing, because the router otherwise rips up their pin markers and leaves shorts
-    set held [lmap name [dict keys $table_nets] { expr {$name in $stray_nets ? [continue] : $name} }]
-    foreach name $held {
-        [$block findNet $name] setWireType FIXED
-    }
     detailed_route -output_drc $report_dir/eco_route_$round.rpt -bottom_routing_layer $bottom_routing_layer \
         -top_routing_layer $top_routing_layer -droute_end_iter $detail_route_iterations -verbose 1
-    foreach name $held {
-        [$block findNet $name] setWireType ROUTED
-    }
     set rerouted 1
-    set stray_nets [stray_marker_nets $round]
+    set marker_nets_left [marker_nets $round]
 }
-puts "Nets with stray markers: $first_count before the ECO route, [llength $stray_nets] after"
+puts "Nets with markers: $first_count before the ECO route, [llength $marker_nets_left] after"
 if {$rerouted} {
     filler_placement $fill_cells
     global_connect

@@ -21,15 +21,28 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilisation}]
+# Keep the die at 1.2:1 exactly. With a margin of 1.35 um, a core of k rows is 0.54 + 0.324 k um wide, a whole
+# number of sites, so pick the row count whose utilisation lies closest to the target.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect_ratio / $row_height)}]
-set die_width [expr {$core_width + 2 * $core_margin}]
+set best_rows 0
+foreach rows [lmap step {-2 -1 0 1 2} {expr {int(sqrt(($cell_area + $macro_area) / $target_utilisation / \
+        $aspect_ratio) / $row_height) + $step}}] {
+    set die_height [expr {2 * $core_margin + $rows * $row_height}]
+    set width [expr {$aspect_ratio * $die_height - 2 * $core_margin}]
+    set error [expr {abs(($cell_area + $macro_area) / ($width * $rows * $row_height) - $target_utilisation)}]
+    if {$best_rows == 0 || $error < $best_error} {
+        set best_rows $rows
+        set best_error $error
+    }
+}
+set core_height [expr {$best_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+set die_width [expr {$site_width * round($aspect_ratio * $die_height / $site_width)}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilisation %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilisation}]]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -133,17 +146,29 @@ foreach buffer {a b} {
     set x [expr {$x + 2 * $macro_width + $channel_width}]
 }
 
-# Place tables 0 and 1 in the north row east of the keep-out
-set x [expr {$core_right - 2 * $macro_width - $channel_width}]
-put_macro [dict get $tables 0] $x $north_y E S
-put_macro [dict get $tables 1] [expr {$x + $macro_width + $channel_width}] $north_y W S
-lappend channels [list [expr {$x + $macro_width}] $north_y [expr {$x + $macro_width + $channel_width}] $core_top]
+# Place the four tables upright in the north row from the east edge, tables 0 and 1 over the keep-out
+set x [expr {$core_right - 4 * $macro_width - 2 * $channel_width}]
+foreach {west east} {0 1 2 3} {
+    put_macro [dict get $tables $west] $x $north_y E S
+    put_macro [dict get $tables $east] [expr {$x + $macro_width + $channel_width}] $north_y W S
+    lappend channels [list [expr {$x + $macro_width}] $north_y [expr {$x + $macro_width + $channel_width}] $core_top]
+    set x [expr {$x + 2 * $macro_width + $channel_width}]
+}
 
-# Turn tables 2 and 3 into the south-east corner, facing an east-west channel that opens to the west
-set x [expr {$core_right - $macro_height}]
-put_macro [dict get $tables 2] $x $core_bottom N W
-put_macro [dict get $tables 3] $x [expr {$core_bottom + $macro_width + $channel_width}] S W
-lappend channels [list $x [expr {$core_bottom + $macro_width}] $core_right [expr {$core_bottom + $macro_width + $channel_width}]]
+# Check that the row clears the keep-out and that half of each channel mouth or more opens beside it
+foreach inst [concat [dict values $buffers] [dict values $tables]] {
+    set bottom [um [[$inst getBBox] yMin]]
+    if {$bottom < $keepout_top + $keepout_macro_gap} {
+        error [format "%s ends at y %.2f, within %.1f um of the keep-out" [$inst getName] $bottom $keepout_macro_gap]
+    }
+}
+foreach channel $channels {
+    lassign $channel mouth_left _ mouth_right _
+    set covered [expr {min($mouth_right, $keepout_right) - max($mouth_left, $keepout_left)}]
+    if {$covered > $keepout_mouth_overlap} {
+        error [format "Channel mouth %.2f to %.2f lies %.2f um over the keep-out" $mouth_left $mouth_right $covered]
+    }
+}
 
 # Place the peak list west of the keep-out, pins toward it
 set list_master [$peak_list getMaster]
@@ -210,27 +235,23 @@ proc bits {name width} {
     return $result
 }
 
-# Put ingress on the west and egress on the east at the same heights, between the east macros
+# Put ingress on the west and egress on the east at the same heights, below the macro row
 set stream_top [expr {$north_y - 2.0}]
 set ingress [concat [bits s_axis_tdata 32] s_axis_tvalid s_axis_tready]
 set egress [concat [bits m_axis_tdata 32] m_axis_tvalid m_axis_tready]
 set stream_bottom [place_edge $ingress W $edge_pin_layer $stream_top $stream_pin_pitch]
 place_edge $egress E $edge_pin_layer $stream_top $stream_pin_pitch
-set turned_top [expr {$core_bottom + 2 * $macro_width + $channel_width}]
-if {$stream_bottom < $turned_top + 2.0} {
-    error "Egress pins reach down to y $stream_bottom, beside the turned tables"
-}
 
 # Put frame timer, clock and reset on the west below the ingress
 set west_ports [concat sym_strobe [bits sym_num 8] clk rst_n]
 place_edge $west_ports W $edge_pin_layer [expr {$stream_bottom - $west_pin_pitch}] $west_pin_pitch
 
-# Put APB and test on the south, west of the turned tables
+# Put APB and test on the south
 set south_ports [concat pclk presetn psel penable pwrite [bits paddr 16] [bits pwdata 32] [bits prdata 32] pready pslverr \
     test_mode scan_en [bits scan_in 8] [bits scan_out 8]]
 set south_end [place_edge $south_ports S $south_pin_layer [expr {$core_left + $south_pin_start}] $south_pin_pitch]
-if {$south_end > $core_right - $macro_height} {
-    error "South pins reach x $south_end, under the turned tables"
+if {$south_end > $core_right} {
+    error "South pins reach x $south_end, past the core"
 }
 
 save_stage 1_floorplan

@@ -30,10 +30,8 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Join the macros' M4 supply pins to the straps that cross them
-define_pdn_grid -name upright_macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_connect -grid upright_macros -layers {M4 M5}
-define_pdn_grid -name turned_macros -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_connect -grid turned_macros -layers {M4 M6}
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 check_power_grid -net VDD

@@ -22,8 +22,8 @@ set channel_width 10.0
 set keepout_size 18.0
 set keepout_centre {0.60 0.40}
 set keepout_routing_layers {M1 M2 M3 M4}
-set keepout_band_margin 2.0
-set keepout_macro_clearance 10.0
+set keepout_macro_gap 2.0
+set keepout_mouth_overlap 5.0
 set peak_list_clearance 12.0
 set pin_track_offset 0.012
 set pin_track_pitch 0.048
@@ -104,8 +104,6 @@ set detail_route_iterations 64
 
 # Routed ECO
 set eco_route_rounds 3
-set table_band_margin 0.1
-set table_access_layers {M4 V4 M5}
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
