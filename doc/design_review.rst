@@ -101,10 +101,10 @@ change to the architecture is reviewed the same way.
        row, and the channel of tables 0 and 1 opened onto its M1 to M4
        blockage.
      - serious
-     - No macro or channel mouth in the band above the keep-out, 10 um
-       clearance to every macro, buffers west and tables 0 and 1 east of the
-       band, tables 2 and 3 turned in the south-east corner.
-     - CI floorplan check, which fails under 10 um; 11.1 um placed (r02)
+     - First fix: no macro or channel mouth in the band above the keep-out,
+       with tables 2 and 3 turned in the south-east corner. R17 replaces it.
+     - CI floorplan check, which limits each channel mouth to 5 um over the
+       keep-out's columns (2.75 um placed, r11)
      - closed
    * - R10
      - In the stock orientation an unbuffered 84 um clock wire up the channel
@@ -138,6 +138,115 @@ change to the architecture is reviewed the same way.
      - Only a cut symbol or a ``sym_num`` of 140 or more counts.
      - ``+case=framing``, ``FRAMING_ERRORS`` read back after each case
      - closed
+   * - R14
+     - The current symbol uses table 0 and the host writes table 1 while the
+       stall closes the engine's SRAM clock gates. If the stall reached every
+       table, the write would be acknowledged without error and lost.
+     - serious
+     - The stall gates only the engine's buffer and the table it reads. The
+       host's port of every other table and the stream's port of the other
+       buffer have their own clock-gate enables, without the stall. The
+       design already worked this way, so no change was needed.
+     - ``+case=table_stall``, which rewrites table 1 during three symbols at
+       the peak-list limit that use table 0 and then uses it bit-exact. A
+       probe bound into the design for the project's own runs counts 15 writes
+       of table 1 in stalled cycles (``make bench-probes``, r10)
+     - closed
+   * - R15
+     - With back-to-back beats and unframed beats before symbol k + 2, the
+       refill of word v lands on the beat that drains word v + 34 of the same
+       macro, which a single-port macro cannot serve in one cycle.
+     - serious
+     - The drain reads first and the packed refill word waits a cycle. A
+       word waits at most one cycle, because a macro is drained at most once
+       in eight beats. The design already had this arbitration. An assertion
+       in the ingress now fails if a waiting word is ever replaced.
+     - ``+case=refill_gaps`` at ``+gap=0``, 13 symbols with 0 to 7 unframed
+       beats between them, bit-exact, with 950 waiting refills counted by the
+       probe (r10)
+     - closed
+   * - R16
+     - ``presetn`` rises just before a ``pclk`` edge and the host starts a
+       write at once. The front end leaves reset during the access phase, so
+       a reset value of ``pready`` high would end the write unserved, and a
+       front end that starts only on a setup phase would hang.
+     - serious
+     - ``pready`` resets low and the front end starts a transfer from
+       ``psel`` alone, so it serves a transfer whose setup phase it did not
+       see. The design already did so. The interface document states it.
+     - ``+case=reset_apb +reset=apb``: a write of a threshold in the first
+       cycle after ``presetn`` released 0.3 ns before and 0.3 ns after an
+       edge, OKAY and read back, with ``pready`` checked low during the
+       reset
+     - closed
+   * - R17
+     - Tables 2 and 3 lay turned by 90 degrees. A FinFET memory has one fin
+       and gate direction, so a turned macro cannot be built, and its M4
+       supply pins would run along the M5 straps. Their pins also left 1,499
+       router markers that eight attempts could not clear.
+     - serious
+     - Every macro stands upright. The eight 256x128 macros stand in one
+       north row, 173.8 um of the core's 191.7 um, buffers at the west end
+       and tables at the east end. The row ends 2.8 um above the keep-out,
+       and at most half of a channel mouth lies over its columns (R18).
+     - CI floorplan check (orientation, gap above the keep-out, mouth
+       overlap), and the routing and DRC checks of the sign-off on the new
+       layout (r10, r11)
+     - closed
+   * - R18
+     - The first rule for the north row allowed at most 3 um of a channel
+       mouth over the keep-out. Since the die follows the netlist's area,
+       1.5% fewer cells (or the plan's estimate of 4,600 um²) leaves no legal
+       place for the row.
+     - serious
+     - The mouth limit is half the channel, 5 um, which keeps the pins of the
+       macro on the keep-out's side within 5 um of rows and holds for cores
+       down to 186 um wide. The floorplan script stops when a rule fails.
+     - Floorplan script and CI floorplan check; 2.75 um placed (r11)
+     - closed
+   * - R19
+     - The block took the whole 2% of static drop from its M9 pins, while
+       the chip's grid drop adds to it.
+     - serious
+     - The block's share is 1%, 6.3 mV per rail, and the chip's grid has the
+       other 1%.
+     - The sign-off's IR figure against 1% in the README's table (r11)
+     - closed
+   * - R20
+     - The plan sent the buses across the keep-out on M5 to M7, but M5 and M7
+       are vertical in the kit. The table buses leave their channel east of
+       the keep-out while their loads lie west of it.
+     - minor
+     - East-west wires cross on M6, with 281 tracks over the keep-out, or pass
+       above or below it on M4. The specification names the table buses as
+       the main traffic.
+     - Global route without overflow and detailed route without markers on
+       the new floorplan (r10, r11)
+     - closed
+   * - R21
+     - The die was 1.1965:1, because equal margins around a 1.2:1 core make
+       the die narrower than 1.2:1. Some listed positions and clearances were
+       rounded or measured in two ways.
+     - minor
+     - The die is set to exactly 1.2:1 from the row count. The specification
+       lists the positions of the layout and the shortest distance to the
+       keep-out.
+     - CI floorplan check, aspect ratio within 0.001 (r11)
+     - closed
+   * - R22
+     - The macro halo was not stated, and the power-grid table still showed
+       tables 2 and 3 in the south-east.
+     - minor
+     - Rows stop 1.08 um from every macro and the macro grid has a 1 um halo.
+       The table gives one row of eight macros.
+     - Sign-off's placement, grid and IR checks (r11)
+     - closed
+
+The floorplan of R17 was reviewed again in the same way, with only the
+requirements and the revised specification, and R18 to R22 came from that
+review. It found the core and die sizes, the gap above the keep-out, the
+channel capacity (534 nets against 641 vertical tracks), the pin stretches,
+the clock-pin reach and the stall's reach sound.
 
 The review found the engine window, the refill lead, the latency, the stall
 net timing, the SRAM paths at SS, the pin counts, the SLVT share and the cell

@@ -40,14 +40,14 @@ are estimates on every path that passes an SRAM pin.
 Outline, pins and keep-out
 --------------------------
 
-The block is 194.2 × 162.3 µm. The ingress stream, the frame-timer inputs,
+The block is 194.4 × 162.0 µm. The ingress stream, the frame-timer inputs,
 ``clk`` and ``rst_n`` are on the west edge. The egress stream is on the east
 edge in the same bit order and at the same heights as the ingress, so that
 blocks can be chained. The APB port, ``pclk``, ``presetn`` and the test ports
 are on the south edge.
 
-The 18 × 18 µm area centred at 60% of the width and 40% of the height, x 107.5
-to 125.5 µm and y 55.9 to 73.9 µm, is kept free for the chip's process and
+The 18 × 18 µm area centred at 60% of the width and 40% of the height, x 107.6
+to 125.6 µm and y 55.8 to 73.8 µm, is kept free for the chip's process and
 voltage monitor. It holds no cell and no M1 to M4 metal of the block. The
 block's M5 to M9 metal crosses it, so the monitor must route on M1 to M4 only.
 
@@ -55,17 +55,18 @@ Power
 -----
 
 The supply pins are on M9. Feed them from the chip's M9 straps or bumps over
-the whole block. The static drop inside the block is 5.2 mV, 0.74% of the
-supply, on the workload at TT, which leaves 1.26% of the 2% budget for the
-chip's grid to the block's pins. The block draws 41.5 mW on the workload at
-1228.8 MHz, 29.4 mW of it in the SRAMs at the specification's figures of 3 mW
-per 256x128 macro and 0.5 mW for the 32x46.
+the whole block. The block's share of the 2% static-drop limit is 1%, 6.3 mV
+per rail, and the other 1% is left to the chip's grid up to the block's pins.
+The drop inside the block is 4.5 mV, 0.64% of the supply, on the workload. The
+block draws 41.5 mW on the workload at 1228.8 MHz, 29.4 mW of it in the SRAMs
+at the specification's figures of 3 mW per 256x128 macro and 0.5 mW for the
+32x46, so the power and drop figures are estimates.
 
 Clocks and resets
 -----------------
 
-``clk`` arrives at the block's registers 218 ps after the pin at SS and 131 ps
-at FF, with 17 ps of skew. ``pclk`` arrives after 99 ps at SS. Balance the
+``clk`` arrives at the block's registers 225 ps after the pin at SS and 132 ps
+at FF, with 14 ps of skew. ``pclk`` arrives after 135 ps at SS. Balance the
 chip's tree to these latencies. The two clocks are asynchronous.
 
 ``rst_n`` and ``presetn`` are asynchronous at the pins and are synchronised

@@ -443,7 +443,8 @@ Where requests meet
        The symbol in progress uses the old contents.
    * - Pulse table t
      - APB access while no symbol in processing uses table t
-     - Served without waiting.
+     - Served without waiting, also while the engine is stalled on another
+       table. A write acknowledged with OKAY has taken effect.
    * - ``TABLE_CENTERt``
      - APB write and the engine
      - The write never waits. It applies from the next symbol that starts.
@@ -456,9 +457,13 @@ Where requests meet
        Between the two the order is free.
    * - Buffer macro
      - Drain read and refill write in the same cycle
-     - The drain reads first and the refill write is posted to a later cycle.
-       They never address the same word, because the refill lags the drain by
-       at least 131 beats.
+     - The drain reads first and the refill write waits one cycle. The drain
+       reads a given macro at most once in eight beats and a new word is
+       packed every four beats, so the waiting word is always written before
+       the next one. The two never address the same word, because the refill
+       lags the drain by at least 131 beats. The two meet with back-to-back
+       beats when unframed beats between symbols shift the refill of symbol
+       k + 2 against the drain of symbol k.
    * - Buffer macro
      - Engine and stream side
      - Never meet. The engine owns its buffer from the start to the end of
@@ -469,7 +474,8 @@ Where requests meet
    * - Engine units
      - Stall and any engine operation
      - The stall freezes every engine register and the clocks of the engine's
-       buffer and table macros in the cycle it is raised. The excess, the pop
+       buffer and table macros in the cycle it is raised. The other tables
+       and the other buffer are not frozen. The excess, the pop
        side of the peak queue and the peak-list writes are not frozen. A push
        from the scan waits.
    * - ``FRAMING_ERRORS``, ``DROPPED_PEAKS``

@@ -211,7 +211,11 @@ The stall is raised while the peak queue is full, the scan is running and fewer
 than 32 peaks of the iteration have been accepted. It is decided in one cycle
 from registered state and applied in that cycle as the enable of every engine
 clock gate, including the gates of the engine's buffer and table SRAM clocks.
-A stalled macro is not clocked and keeps its read data. The excess, the pop
+A stalled macro is not clocked and keeps its read data. The stall reaches only
+the macros that the engine owns for the symbol, its buffer and the table it
+reads. Host accesses to the other three tables and the stream's drain and
+refill of the other buffer are clocked regardless of the stall, so a table
+write in a stalled cycle takes effect. The excess, the pop
 side of the queue and the write port of the peak list run through the stall,
 and a pending push from the scan waits. Replicated stall registers near groups
 of loads are allowed.
@@ -427,31 +431,54 @@ The die is sized so that cells and macros fill 53% of the core. The plan's
 estimate of about 4,600 um² of standard cells and 11,304 um² of macros gives a
 core of (4,600 + 11,304) / 0.53 = 30,008 um², 189.8 × 158.1 um at 1.2:1. The
 floorplan script takes the cell area of the synthesized netlist instead, which
-is 4,896 um² at four lanes, so the core is 191.5 × 159.6 um and the die, with a
-margin of 1.35 um, 194.2 × 162.3 um. The positions below are those of the
-layout, with the origin at the south-west corner.
+is 4,898 um² at four lanes. It keeps the die at exactly 1.2:1 with a margin of
+1.35 um, so the core is 0.54 + 0.324 k um wide for k rows of 0.27 um, and picks
+the row count whose utilization lies closest to 53%. That is 590 rows, a core
+of 191.7 × 159.3 um at 53.1% and a die of 194.4 × 162.0 um. The positions below
+are those of the layout, with the origin at the south-west corner.
 
 Monitor keep-out
 ~~~~~~~~~~~~~~~~
 
 The 18 × 18 um keep-out for the chip's process and voltage monitor is centred
-at 60% of the width and 40% of the height, at (116.5, 64.9). It spans x 107.5
-to 125.5 and y 55.9 to 73.9. It is a hard placement blockage and a routing
-blockage on M1 to M4, so the buffer buses, the pulse buses and the scale
-broadcast cross it on M5 to M7.
+at 60% of the width and 40% of the height, at (116.6, 64.8). It spans x 107.6
+to 125.6 and y 55.8 to 73.8. It is a hard placement blockage and a routing
+blockage on M1 to M4. Wires that cross it east to west run on M6, the only
+horizontal layer above M4, which has 281 tracks across the keep-out's 18 um.
+Wires that cross it north to south run on M5 and M7. The table buses are the
+main traffic. They leave the channel of tables 0 and 1 east of the keep-out
+and reach the pulse fetch west of it over the keep-out on M6, through the
+3 um band above it on M4, or below it.
 
 Macros
 ~~~~~~
 
 A ``fakeram_256x128`` macro is 16.72 × 84 um with all pins on M4 along one long
-edge. The macros stand in facing pairs, pins toward a 10 um channel that holds
-no cells, so a pair is 2 × 16.72 + 10 = 43.4 um across. A macro 84 um tall flush
-with the north edge of the core reaches down to y 76.9, only 3 um above the
-keep-out. The band above the keep-out, 2 um wider than it on each side, therefore
-holds no macro and no channel mouth, and no macro comes within 10 um of the
-keep-out. Eight upright macros would need 173.8 um of width, while the core
-offers 154.4 um outside the keep-out and its clearance, and two rows of 84 um do
-not fit the core's height, so two tables lie turned.
+edge. Every macro stands upright (R0, R180, MX or MY), because the bit cells of
+a FinFET memory have one fin and gate direction and a macro turned by 90
+degrees cannot be built, and its M4 supply pins must cross the M5 straps. The
+256x128 macros stand in facing pairs, pins toward a 10 um channel that holds no
+cells, so a pair is 2 × 16.72 + 10 = 43.4 um across. Two rows of 84 um do not fit
+the core's height of 159.6 um, so all eight stand in one row along the north
+edge, 4 × 43.4 = 173.8 um of the core's 191.7 um.
+
+A macro flush with the north edge reaches down to y 76.6, 2.8 um above the
+keep-out, so the row passes over it. The rules for the row are:
+
+* Each macro ends at least 2 um above the keep-out. Rows stop 1.08 um short of
+  every macro, so a few rows of cells remain between them.
+* At most half of a channel's 10 um mouth lies over the keep-out's columns.
+  The clock, enable and address pins of the macro on the keep-out's side then
+  lie within 5 um of placeable rows, the band above the keep-out included, so
+  its clock gate and drivers sit close to them.
+* A macro beside the keep-out, rather than above it, stays 10 um away.
+
+The buffers stand at the west end of the row, next to the ingress, and the
+tables at the east end, packed against the east edge. The only arrangement of
+four pairs that meets the mouth rule puts the channel of tables 0 and 1 2.75 um
+over the keep-out. The remaining 17.9 um of width is a slot between buffer B
+and table 0, open to placement, where the engine's centre reaches up between
+the macros. The clearance below is the shortest distance to the keep-out.
 
 .. list-table::
    :header-rows: 1
@@ -462,32 +489,30 @@ not fit the core's height, so two tables lie turned.
      - Extent (um)
      - Clearance to keep-out
    * - Buffer A, macros 0 and 1
-     - north row, west, channel mouth south
-     - x 1.4 to 44.8, y 76.9 to 160.9
-     - 62.8 um
+     - north row, west end, channel mouth south
+     - x 1.35 to 44.79, y 76.63 to 160.65
+     - 62.9 um
    * - Buffer B, macros 0 and 1
      - north row, west, channel mouth south
-     - x 44.8 to 88.2, y 76.9 to 160.9
-     - 19.3 um
+     - x 44.79 to 88.23, y 76.63 to 160.65
+     - 19.6 um
    * - Tables 0 and 1
-     - north row, east, channel mouth south
-     - x 149.4 to 192.9, y 76.9 to 160.9
-     - 24.1 um
+     - north row, over the keep-out, channel mouth south
+     - x 106.17 to 149.61, y 76.63 to 160.65
+     - 2.83 um, above it
    * - Tables 2 and 3
-     - south-east corner, turned, one above the other, channel mouth west
-     - x 108.9 to 192.9, y 1.4 to 44.8
-     - 11.1 um
+     - north row, east end, channel mouth south
+     - x 149.61 to 193.05, y 76.63 to 160.65
+     - 24.1 um
    * - Peak list (``fakeram_32x46``)
      - engine centre, west of the keep-out
-     - x 89.5 to 95.5, y 59.3 to 70.5
+     - x 89.56 to 95.64, y 59.23 to 70.43
      - 12.0 um
 
 Each macro is oriented so that its clock, enable, write-enable and address pins
 sit at the channel mouth, because an unbuffered clock wire 84 um up the channel
 would exceed the 60 ps slew limit of the macro's clock pin, and each is moved
-onto the M4 routing rows. The pins of the turned tables lie on a horizontal edge,
-where the kit's rules admit no clean access for the router; the markers this
-leaves are listed as open in the sign-off.
+onto the M4 routing rows.
 
 The engine fills the space between the macros, with the keep-out in its
 middle. The scan and apply lanes lie between the buffers and the tables. The
@@ -517,9 +542,7 @@ Pins
      - 105
 
 The egress data pins repeat the ingress bit order at the same heights. Both
-sets lie between the top of tables 2 and 3 and the bottom of the north row,
-from y 52.8 to 74.9, which is the only stretch of the east edge not occupied by
-macros.
+sets start 2 um below the macro row and run down to y 52.8.
 
 Clock tree
 ~~~~~~~~~~
@@ -541,9 +564,12 @@ M2, sparse straps on M3 to M7 and a mesh on M8 and M9, with the block's supply
 pins on M9. The macros' M4 supply pins join straps that run over them.
 
 Static IR drop must stay under 2% per rail, which is 12.6 mV on VDD and on VSS
-at the slow corner's 0.63 V. The drop is measured from the block's M9 pins,
-and the drop of the chip's grid to those pins adds to it and is budgeted by
-the chip. The macro loads are fixed by the specification's limits.
+at the slow corner's 0.63 V. The drop inside the block and the drop of the
+chip's grid to the block's M9 pins add, so the limit is shared: the block
+takes at most 1%, 6.3 mV per rail from its M9 pins to any cell, and leaves the
+other 1% to the chip's grid. The sign-off measures the block's part against
+the whole 2%, and the block's share is held in the README's table of results.
+The macro loads are fixed by the specification's limits.
 
 .. list-table::
    :header-rows: 1
@@ -556,15 +582,11 @@ the chip. The macro loads are fixed by the specification's limits.
    * - Buffers A and B, 4 x ``fakeram_256x128``
      - 12 mW
      - 19.0 mA
-     - north-west
-   * - Tables 0 and 1, 2 x ``fakeram_256x128``
-     - 6 mW
-     - 9.5 mA
-     - north-east
-   * - Tables 2 and 3, 2 x ``fakeram_256x128``
-     - 6 mW
-     - 9.5 mA
-     - south-east
+     - north row, west end
+   * - Tables 0 to 3, 4 x ``fakeram_256x128``
+     - 12 mW
+     - 19.0 mA
+     - north row, east end
    * - Peak list, ``fakeram_32x46``
      - 0.5 mW
      - 0.8 mA
@@ -574,9 +596,11 @@ the chip. The macro loads are fixed by the specification's limits.
      - 38.9 mA
      -
 
-The standard-cell power comes from the activity of the workload run. The buffer
-group in the north-west corner is the largest local load, and the strap pitch
-is checked there first.
+The standard-cell power comes from the activity of the workload run. The
+macro row carries 24 mW over the full width of the north half, so the M5
+straps over the macros and the M8 and M9 mesh above them carry most of the
+current, and the drop is highest at the channel mouths, where macro current
+and engine current meet.
 
 Vt
 ~~
