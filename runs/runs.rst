@@ -79,6 +79,26 @@ that involves an SRAM pin is an estimate.
      - 1,499 router at the turned tables, 0 KLayout
      - 17,166
      - 38,031
+   * - r10
+     - draft of ae4961d
+     - layout and timing sign-off
+     - 0 (+39.1 slack)
+     - 0
+     - +6.5
+     - 0
+     - 0 router, 0 KLayout
+     - 17,130
+     - 38,517
+   * - r11
+     - ae4961d
+     - whole sign-off, PASS
+     - 0 (+41.7 slack)
+     - 0
+     - +9.8
+     - 0
+     - 0 router, 0 KLayout
+     - 17,118
+     - 38,352
 
 Records
 -------
@@ -92,4 +112,6 @@ Records
 - ``r07_stall_net.rst``: the stall net's slack and depth, and the peak-list-limit symbol.
 - ``r08_final_signoff.rst``: the whole sign-off after the ECO stage, with the recorded figures.
 - ``r09_own_checks.rst``: each of the project's own checks failing on a bad input.
-- ``signoff.csv``: the figures of r08, written by the sign-off command's ``--record``.
+- ``r10_upright_macro_row.rst``: all macros upright in one north row; routing clean.
+- ``r11_signoff_pass.rst``: the 1.2:1 die, kept port buffers and the first passing whole sign-off.
+- ``signoff.csv``: the figures of r11, written by the sign-off command's ``--record``.

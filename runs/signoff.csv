@@ -2,16 +2,16 @@ name,figure,value
 gannet_cfr,bench_latency_cycles,170246
 gannet_cfr,bench_stall_cycles,265
 gannet_cfr,bench_symbol_cycles,68007
-gannet_cfr,cell_area_um2,5770.47
-gannet_cfr,core_area_um2,30563.7
-gannet_cfr,die_area_um2,31519
+gannet_cfr,cell_area_um2,5814.18
+gannet_cfr,core_area_um2,30537.8
+gannet_cfr,die_area_um2,31492.8
 gannet_cfr,excepted_endpoints,4704
 gannet_cfr,exceptions,16
-gannet_cfr,hold_slack_ns,0.007072
+gannet_cfr,hold_slack_ns,0.009766
 gannet_cfr,max_delays_ns,10.8138
 gannet_cfr,period_ns,0.813802
-gannet_cfr,power_mw,41.5119
-gannet_cfr,setup_slack_ns,0.034165
+gannet_cfr,power_mw,41.465
+gannet_cfr,setup_slack_ns,0.041709
 gannet_cfr,synth_cells,33845
 gannet_cfr,timed_endpoints,28315
-gannet_cfr,wire_length_um,324461
+gannet_cfr,wire_length_um,360591
