@@ -87,3 +87,14 @@ The SRAM timing views are typical only, so every slack on a path through an
 SRAM pin, and the power and drop that rest on the specification's macro
 figures, are estimates. The DRC deck ran on 68 of the die's 340 windows, as
 the sign-off command chooses.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit be4819b, with its own build folder,
+rebuilt everything from synthesis in 34 minutes 30 seconds and gave the same
+figures. With the recorded figures to compare, the verdict was
+``SIGNOFF PASS gannet_cfr: 29 passed``, the record check included, and the
+own checks and the stall report repeated the figures above. ``.ci/run`` on
+another fresh clone, with an empty environment and home folder, passed in 7
+minutes 47 seconds.
