@@ -424,6 +424,58 @@ only in a cycle with an access.
 Floorplan and clocking
 ----------------------
 
+Size
+~~~~
+
+At four lanes, the top of the ``LANES`` range, the block is planned at 33,845
+synthesized cells and about 38,400 placed cells. Both figures come from the
+layout of run r11: the first is the synthesized netlist, the second the routed
+block without macros, tap cells and fill. The first plan estimated 35,500
+synthesized and about 50,000 placed cells, and the synthesis estimate held to
+within 5%. The placement overhead did not, because the plan expected hold at
+the fast corner to need two to five buffers on each SRAM input, 2,300 to 5,800
+buffers on the 1,157 inputs of the nine macros. Each SRAM clock pin hangs on
+the register tree (see Clock tree), so the routed block has 326 hold buffers
+on 241 of those inputs. Most of its 2,366 hold buffers sit on the scan
+chains' shift paths instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Cells
+     - Plan estimate
+     - Routed, r11
+   * - Synthesized logic
+     - 35,500
+     - 33,845
+   * - Hold buffers
+     - about 14,500 together
+     - 2,366
+   * - Timing and design repair buffers
+     -
+     - 1,677
+   * - Clock tree buffers
+     -
+     - 265
+   * - ``scan_en`` buffer tree
+     -
+     - 152
+   * - Port buffers
+     -
+     - 144
+   * - Removed or merged by repair
+     -
+     - −97
+   * - Placed
+     - about 50,000
+     - 38,352
+
+The sign-off's cell limit of 100,000 is a ceiling at twice the first plan's
+placed estimate, so that synthesis settings alone cannot fail the size check.
+It is not the planned size. No logic is added to reach a size, and none is
+cut.
+
 Die
 ~~~
 

@@ -104,3 +104,8 @@ max = 70000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 176648
+
+# outline at RTL freeze: 1.2:1 at 53% starting utilization, 194.4 x 162.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 31500
