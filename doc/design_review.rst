@@ -27,6 +27,9 @@ change to the architecture is reviewed the same way.
        the pair at 8 and 2040, bit-exact), with assertions in the engine that
        a buffer macro is never read and written in one cycle and in the
        sequencer that no word is read before its write-back
+
+       Planted fault ``short_pass_gap`` fails ``+case=collisions``
+       (r13).
      - closed
    * - R2
      - When the stall gates the peak list, the excess's writes during a long
@@ -37,6 +40,9 @@ change to the architecture is reviewed the same way.
        sequencer's read.
      - ``+case=workload`` at the peak-list limit with ``WINDOW`` = 4,
        bit-exact
+
+       Planted fault ``stalled_peak_list`` fails ``+case=workload``
+       (r13).
      - closed
    * - R3
      - A CORDIC doing 22 micro-rotations in series gives one peak every 25
@@ -55,6 +61,9 @@ change to the architecture is reviewed the same way.
        word.
      - ``+case=collisions``, a symbol with only samples 2041 and 2045 over
        the threshold
+
+       Planted fault ``late_window_dropped`` fails ``+case=collisions``
+       (r13).
      - closed
    * - R5
      - With ``rst_n`` held low, a host write hung for about 1,000 ``pclk``
@@ -76,6 +85,9 @@ change to the architecture is reviewed the same way.
      - The symbol after a cut takes the cut symbol's buffer, and the buffer
        choice alternates only after a complete symbol.
      - ``+case=framing`` with strobes 1, 100 and S − 1 beats early
+
+       Planted fault ``cut_takes_engine_buffer`` fails ``+case=framing``
+       (r13).
      - closed
    * - R7
      - Four iterations at two lanes need 135,168 cycles against 81,920, and
@@ -86,6 +98,9 @@ change to the architecture is reviewed the same way.
        released unprocessed and counted as a framing error.
      - ``+case=range`` for each out-of-range write, ``+case=framing`` for a
        strobe with ``sym_num`` = 200
+
+       Planted fault ``iterations_unchecked`` fails ``+case=range``, and
+       ``high_symbol_processed`` fails ``+case=framing`` (r13).
      - closed
    * - R8
      - After a short ``rst_n`` pulse the block processed with thresholds of
@@ -95,6 +110,9 @@ change to the architecture is reviewed the same way.
        bit, and the tables and their centre registers keep their contents.
      - ``+case=reset_core_a +reset=core``, output checked as unprocessed and
        ``STATUS`` read
+
+       Planted fault ``core_reset_unflagged`` fails
+       ``+case=reset_core_a`` (r13).
      - closed
    * - R9
      - On a die of 189.8 × 158.1 um the keep-out ends 1.9 um below the north
@@ -105,6 +123,9 @@ change to the architecture is reviewed the same way.
        with tables 2 and 3 turned in the south-east corner. R17 replaces it.
      - CI floorplan check, which limits each channel mouth to 5 um over the
        keep-out's columns (2.75 um placed, r11)
+
+       Planted fault ``keepout_wire`` fails the floorplan check on the
+       routed DEF (r13).
      - closed
    * - R10
      - In the stock orientation an unbuffered 84 um clock wire up the channel
@@ -123,6 +144,9 @@ change to the architecture is reviewed the same way.
        FIFO holds at least the release delay plus two samples.
      - ``+case=smoke +bp=200``, back-to-back ingress with long stretches of
        ``m_axis_tready`` low
+
+       Planted fault ``egress_credit_over`` fails ``+case=smoke
+       +bp=200`` (r13).
      - closed
    * - R12
      - I = −18,071, Q = 8,570 and T = 20,000 give a CORDIC excess of −3, so
@@ -130,6 +154,9 @@ change to the architecture is reviewed the same way.
      - minor
      - The excess is clamped at zero in the model and the RTL.
      - ``+case=collisions``, which contains that sample
+
+       Planted fault ``unclamped_excess`` fails ``+case=collisions``
+       (r13).
      - closed
    * - R13
      - The first strobe after reset and a strobe after unframed beats were
@@ -137,6 +164,9 @@ change to the architecture is reviewed the same way.
      - minor
      - Only a cut symbol or a ``sym_num`` of 140 or more counts.
      - ``+case=framing``, ``FRAMING_ERRORS`` read back after each case
+
+       Planted fault ``first_strobe_error`` fails ``+case=framing``
+       (r13).
      - closed
    * - R14
      - The current symbol uses table 0 and the host writes table 1 while the
@@ -151,6 +181,9 @@ change to the architecture is reviewed the same way.
        the peak-list limit that use table 0 and then uses it bit-exact. A
        probe bound into the design for the project's own runs counts 15 writes
        of table 1 in stalled cycles (``make bench-probes``, r10)
+
+       Planted fault ``stall_gates_every_table`` fails
+       ``+case=table_stall`` (r13).
      - closed
    * - R15
      - With back-to-back beats and unframed beats before symbol k + 2, the
@@ -164,6 +197,9 @@ change to the architecture is reviewed the same way.
      - ``+case=refill_gaps`` at ``+gap=0``, 13 symbols with 0 to 7 unframed
        beats between them, bit-exact, with 950 waiting refills counted by the
        probe (r10)
+
+       Planted fault ``refill_before_drain`` fails ``+case=refill_gaps``
+       (r13).
      - closed
    * - R16
      - ``presetn`` rises just before a ``pclk`` edge and the host starts a
@@ -178,6 +214,9 @@ change to the architecture is reviewed the same way.
        cycle after ``presetn`` released 0.3 ns before and 0.3 ns after an
        edge, OKAY and read back, with ``pready`` checked low during the
        reset
+
+       Planted fault ``pready_reset_high`` fails ``+case=reset_apb``
+       (r13).
      - closed
    * - R17
      - Tables 2 and 3 lay turned by 90 degrees. A FinFET memory has one fin
@@ -192,6 +231,9 @@ change to the architecture is reviewed the same way.
      - CI floorplan check (orientation, gap above the keep-out, mouth
        overlap), and the routing and DRC checks of the sign-off on the new
        layout (r10, r11)
+
+       Planted faults ``rotated_macro`` and ``overlapping_macro`` fail
+       the CI floorplan check (r13).
      - closed
    * - R18
      - The first rule for the north row allowed at most 3 um of a channel

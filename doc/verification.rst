@@ -66,8 +66,10 @@ Probes
 
 Two runs only show their hazard if it actually occurs. ``make bench-probes``
 binds counters into the design (``tb/probes``) for the project's own
-simulator runs and fails when a count stays under its minimum. The sign-off
-never compiles them.
+simulator runs and fails when a count stays under its minimum. It also fails
+when any engine clock gate or engine macro enable is on in a stalled cycle,
+which the ports cannot show, because a repeated read in a stall returns the
+same word. The sign-off never compiles the probes.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +87,10 @@ never compiles them.
      - refill writes waiting for a drain read
      - 100
      - 950
+   * - both runs
+     - cycles with the stall high and an engine enable on
+     - none allowed
+     - 0
 
 Assertions in the RTL stop a run when a buffer macro is read and written in
 one cycle by the engine, when a word is read before its write-back, when the
@@ -112,6 +118,99 @@ Own checks on netlists and layouts
    * - ``make stall-report``
      - The stall net's worst setup and hold slack and buffer depth from routed
        timing at SS and FF
+
+Planted faults
+--------------
+
+Each hazard that the RTL guards against, and each of the own checks above,
+has a planted fault in ``tests/faults``, listed as a ``[[fault]]`` of
+``signoff/gannet_cfr.toml``. A patch plants a test bug in the RTL, and a
+script damages a copy of a built DEF in place. The sign-off's ``faults``
+check plants each one in a copy of the project and its build and passes only
+if the named bench run or own check fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fault
+     - Hazard
+     - Caught by
+   * - ``stall_sample_gate``
+     - stall missing from the engine's sample register clock gate
+     - ``+case=workload +gap=39 +figures``
+   * - ``stall_buffer_enable``
+     - stall missing from one buffer macro's enable
+     - ``make bench-probes`` only (``stalled_enables``)
+   * - ``refill_before_drain``
+     - refill write before the drain read (R15)
+     - ``+case=refill_gaps +gap=0``
+   * - ``stall_gates_every_table``
+     - host writes to an unused table lost in a stall (R14)
+     - ``+case=table_stall +gap=0``
+   * - ``pready_reset_high``
+     - ``pready`` high under ``presetn`` and just after it (R16)
+     - ``+case=reset_apb +reset=apb``
+   * - ``stalled_peak_list``
+     - peak list writes stopped by the stall (R2)
+     - ``+case=workload +gap=39 +figures``
+   * - ``short_pass_gap``
+     - gap between passes one cycle short (R1)
+     - ``+case=collisions``
+   * - ``cut_takes_engine_buffer``
+     - symbol after a cut written into the engine's buffer (R6)
+     - ``+case=framing``
+   * - ``late_window_dropped``
+     - window open at sample 2047 never pushed (R4)
+     - ``+case=collisions``
+   * - ``unclamped_excess``
+     - excess not clamped at zero (R12)
+     - ``+case=collisions``
+   * - ``iterations_unchecked``
+     - ``ITERATIONS`` above its range accepted (R7)
+     - ``+case=range``
+   * - ``high_symbol_processed``
+     - ``sym_num`` of 140 or more processed (R7)
+     - ``+case=framing``
+   * - ``core_reset_unflagged``
+     - ``rst_n`` leaves ``CORE_RESET`` clear (R8)
+     - ``+case=reset_core_a +reset=core +case2=reset_core_b``
+   * - ``first_strobe_error``
+     - first strobe after reset counted as an error (R13)
+     - ``+case=framing``
+   * - ``egress_credit_over``
+     - one ingress credit more than the egress FIFO holds (R11)
+     - ``+case=smoke +bp=200``
+   * - ``rotated_macro``
+     - a table macro turned by 90 degrees
+     - floorplan check on the placed DEF
+   * - ``overlapping_macro``
+     - the peak list moved onto a buffer macro
+     - floorplan check on the placed DEF
+   * - ``keepout_wire``
+     - an M5 wire over the keep-out moved down to M3
+     - floorplan check on the routed DEF
+   * - ``broken_chain``
+     - scan chain 3 cut at its middle flop's ``SI``
+     - ``make scan-shift``, chain trace
+   * - ``stuck_scan_enable``
+     - ``SE`` of one scan flop tied low
+     - ``make scan-shift``, shift simulation
+   * - ``unreset_register``
+     - reset cut from the ``m_axis_tvalid`` register
+     - ``make xcheck``
+
+Three hazards have no planted fault. The stall term in a table's read enable
+never acts, because tables are read only in apply passes and the stall is
+raised only during scans, so no state can show its loss. A front end that
+starts only on a setup phase hangs on every back-to-back transfer, so its
+fault would not test the reset. A gap bound one word short (509 in place
+of 508) changes nothing, because the parity condition already excludes the
+added case, so the ``short_pass_gap`` fault shortens the write-back delay in
+the rule instead. The stall missing
+from a buffer macro's enable is caught only by the probes, which the
+sign-off's bench does not include, so that fault names ``make bench-probes``
+as its command.
 
 The sign-off command checks the rest: the bench on the RTL and on both
 netlists, coverage, mutants, equivalence, crossings, timing, layout, power,

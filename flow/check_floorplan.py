@@ -171,12 +171,18 @@ def check_floorplan(layout, settings, sizes, lef_pins, low, high):
     inside = [name for name, (_, box, _, _) in placed.items() if overlaps(box, keepout)]
     check(not inside, f"no instance in the keep-out ({len(inside)} found)")
 
-    # Macro orientation and clearance, with the north row above the keep-out
+    # Macro orientation, overlap and clearance, with the north row above the keep-out
     macros = {name: item for name, item in placed.items() if item[0].startswith("fakeram")}
     check(len(macros) == 9, f"nine macros placed ({len(macros)} found)")
     row_gap = float(settings["keepout_macro_gap"][0])
     for name, (master, box, origin, orient) in sorted(macros.items()):
         check(orient in UPRIGHT, f"{name} stands upright ({orient})")
+        # Shrink by half a database unit, because the shared edge of abutting macros rounds either way in microns
+        half = 0.5 / layout["unit"]
+        inner = (box[0] + half, box[1] + half, box[2] - half, box[3] - half)
+        covered = [other for other, item in sorted(macros.items()) if other != name and overlaps(inner, item[1])]
+        covered += ["the keep-out"] if overlaps(inner, keepout) else []
+        check(not covered, f"{name} overlaps no other macro or the keep-out ({', '.join(covered) or 'none'})")
         if box[1] >= keepout[3]:
             check(box[1] - keepout[3] >= row_gap, f"{name} ends {box[1] - keepout[3]:.2f} um above the keep-out")
         else:
