@@ -9,7 +9,7 @@ include tools/sim.mk
 include flow/flow.mk
 -include tools/equiv.mk
 
-.PHONY: all model-test cases-check bench bench-lanes2 bench-probes lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report
+.PHONY: all model-test cases-check bench bench-lanes2 bench-probes lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report check-models views
 
 all: place
 
@@ -70,6 +70,15 @@ own-checks: final
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --chains
 	$(MAKE) scan-shift xcheck LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) stall-report
+	$(MAKE) check-models
+
+# Timing models against the routed block, one corner a session
+check-models: handoff
+	$(PYTHON) scripts/check_models.py --handoff $(FLOW_HANDOFF) --out build/check_models
+
+# Copy the abstract and timing models that the sign-off compares with each build
+views: handoff
+	cp $(FLOW_HANDOFF)/$(FLOW_DESIGN).lef $(FLOW_HANDOFF)/$(FLOW_DESIGN)_*.lib views/
 
 # Stall net slack and buffer depth from routed timing at SS and FF
 stall-report: final
@@ -101,8 +110,12 @@ xcheck: $(LAYOUT_DEF)
 xcheck-rtl:
 	$(PYTHON) scripts/xcheck.py --rtl --sim "$(SIM_RUN)" --out build/xcheck-rtl
 
-# Small copies of the final layout and congestion pictures, committed in runs/
+# Small copies of the final layout pictures, committed in runs/: cells and macros with the keep-out outlined,
+# the whole layout, and congestion
 runs/layout.png: $(FLOW_FINAL)/$(FLOW_DESIGN).png
+	convert $(FLOW_FINAL)/$(FLOW_DESIGN)_placement.png -resize 400x -colors 48 -strip $@
+
+runs/layout_full.png: $(FLOW_FINAL)/$(FLOW_DESIGN).png
 	convert $< -resize 400x -colors 48 -strip $@
 
 runs/congestion.png: $(FLOW_FINAL)/$(FLOW_DESIGN).png

@@ -2,94 +2,491 @@ Gannet-CFR integration notes
 ============================
 
 Gannet-CFR is delivered as one flat hard macro, ``gannet_cfr``, for the ASAP7
-kit. This note tells you what you need to place, power, clock and time it in
-the chip. The function and the registers are given in the specification and
-the interface document.
+kit. It is 194.4 × 162.0 µm, with eight 256x128 SRAM macros in a row along the
+north edge and the 32x46 peak list at the centre. This note gives what you
+need to place, power, clock, time and test it in the chip. The function and
+the registers are given in the specification and the interface
+specification. Every measured figure here comes from the routed layout of run
+r11 (commit ae4961d), which passed the whole sign-off.
+
+Modes
+-----
+
+The block has two modes, set by two static inputs on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks and behaviour
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 1228.8 MHz (813.802 ps) and ``pclk`` at 100 MHz,
+       asynchronous to each other. The resets act as described below.
+   * - ``shift``
+     - 1
+     - 1
+     - Both clocks at 100 MHz or slower. Every register shifts along its
+       scan chain, every clock gate is open and both resets are held inactive.
+
+Both inputs are constants in the constraints of both modes, so their own
+timing is not checked. Change them only while both clocks are stopped. To
+enter ``func``, hold both at 0 and apply the reset sequence below. To enter
+``shift``, stop the clocks, set both to 1 and clock the chains.
 
 Hand-off views
 --------------
 
 ``make final handoff`` builds every view from the repository and the installed
-tools. The views land in ``build/gannet_cfr/handoff``.
+tools. The views land in ``build/gannet_cfr/handoff``, except the layout. The
+abstract and the three timing models are also committed in ``views/``, and
+the sign-off fails when they differ from the ones just built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 46 24
 
    * - File
      - Content
+     - Estimates
    * - ``gannet_cfr.lef``
-     - Abstract with the signal pins, obstructions on M1 to M9 and the
-       supply pins on M9
+     - Abstract, with the signal pins on M4 (west and east) and M5 (south),
+       the supply pins on M9 and obstructions on M5 to M9 over the whole
+       outline. On M1 to M4 and the Vt layers the obstructions leave the
+       monitor keep-out open.
+     - none
    * - ``gannet_cfr_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Timing models, each written in a session with its corner alone, from
-       constraints without port drivers
+     - Timing models of ``func``, each timed at its corner alone with 5% OCV
+       and without port drivers. Each carries the clock insertion delay as
+       minimum and maximum clock tree paths.
+     - every arc and check whose path passes an SRAM pin
    * - ``gannet_cfr.v``
-     - Final netlist, with the scan chains
-   * - ``gannet_cfr_SS.spef`` and the other corners
-     - Extracted parasitics; ASAP7 has one set of RC rules, so the files agree
-   * - ``gannet_cfr.sdc``
-     - Functional constraints of the block
+     - Final netlist with the scan chains, without fill and tap cells
+     - none
+   * - ``gannet_cfr_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Extracted parasitics. ASAP7 has one set of RC rules, so the three files
+       hold the same values.
+     - none
+   * - ``gannet_cfr_func.sdc``, ``gannet_cfr_shift.sdc``
+     - Constraints of each mode as the block was signed off, with the port
+       budgets resolved to register clock pins inside the block
+     - none
+   * - ``gannet_cfr_model.sdc``
+     - The ``func`` constraints without port drivers, from which the timing
+       models were made
+     - none
    * - ``build/gannet_cfr/final/gannet_cfr.gds``
-     - Layout, streamed with the platform's layer map and the cells kept as
-       instances
+     - Layout, streamed with the platform's layer map and the standard cells
+       placed as instances. The SRAM macros have no layout in the kit and
+       appear as their LEF view.
+     - none
 
-The SRAM macros have typical-only timing views, so the block's timing models
-are estimates on every path that passes an SRAM pin.
+The SRAM timing views are typical only and are derated by 10% at every corner.
+Every timing figure on a path through an SRAM pin is therefore an estimate, in
+the models and in the sign-off reports. The power and IR-drop figures below
+rest on the specification's SRAM power and are estimates too.
 
-Outline, pins and keep-out
---------------------------
+In r11 the worst setup slack was +41.7 ps at SS in ``func``, and the worst
+hold slack +9.8 ps at FF in both modes. Neither worst path passes an SRAM pin.
 
-The block is 194.4 × 162.0 µm. The ingress stream, the frame-timer inputs,
-``clk`` and ``rst_n`` are on the west edge. The egress stream is on the east
-edge in the same bit order and at the same heights as the ingress, so that
-blocks can be chained. The APB port, ``pclk``, ``presetn`` and the test ports
-are on the south edge.
+Outline and pins
+----------------
 
-The 18 × 18 µm area centred at 60% of the width and 40% of the height, x 107.6
-to 125.6 µm and y 55.8 to 73.8 µm, is kept free for the chip's process and
-voltage monitor. It holds no cell and no M1 to M4 metal of the block. The
-block's M5 to M9 metal crosses it, so the monitor must route on M1 to M4 only.
+The block is 194.4 × 162.0 µm with its origin at the south-west corner. The
+ingress stream, the frame-timer inputs, ``clk`` and ``rst_n`` are on the west
+edge. The egress stream is on the east edge in the same bit order and at the
+same heights as the ingress, so that blocks can be chained. The APB port,
+``pclk``, ``presetn``, ``test_mode``, ``scan_en`` and the scan ports are on
+the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - West
+     - M4
+     - 45
+     - ``s_axis_*``, ``sym_strobe``, ``sym_num``, ``clk``, ``rst_n``
+   * - East
+     - M4
+     - 34
+     - ``m_axis_*``
+   * - South
+     - M5
+     - 105
+     - APB with ``pclk`` and ``presetn``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+
+Monitor keep-out
+----------------
+
+The area for the chip's process and voltage monitor is 18 × 18 µm, centred at
+60% of the width and 40% of the height. It spans x 107.64 to 125.64 µm and
+y 55.8 to 73.8 µm. The block places no cell and no M1 to M4 metal in it. The
+table counts the wire segments and straps of the final DEF of r11 (commit
+ae4961d) whose shape, at its own width, overlaps the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layer
+     - Signal wires
+     - Supply straps
+   * - M1 to M4
+     - none
+     - none
+   * - M5
+     - 181 segments of 74 nets
+     - 6
+   * - M6
+     - 192 segments of 148 nets
+     - 8
+   * - M7
+     - 52 segments of 44 nets
+     - 4
+   * - M8
+     - none
+     - 2
+   * - M9
+     - none
+     - 2 (supply pins)
+
+The vias over the keep-out are V5 and V6 on signal nets and V5 to V8 in the
+supply stacks. No V1 to V4 via lies in it.
+
+The monitor must therefore use M1 to M4 only, inside the keep-out. The
+abstract leaves the keep-out open on M1 to M4 and on the Vt layers and
+obstructs M5 to M9 over it. The block's cells and M1 to M4 wiring surround the
+keep-out, and the block reserves no tracks above it, so every connection of
+the monitor that leaves the keep-out needs a routing change in the block.
 
 Power
 -----
 
-The supply pins are on M9. Feed them from the chip's M9 straps or bumps over
-the whole block. The block's share of the 2% static-drop limit is 1%, 6.3 mV
-per rail, and the other 1% is left to the chip's grid up to the block's pins.
-The drop inside the block is 4.5 mV, 0.64% of the supply, on the workload. The
-block draws 41.5 mW on the workload at 1228.8 MHz, 29.4 mW of it in the SRAMs
-at the specification's figures of 3 mW per 256x128 macro and 0.5 mW for the
-32x46, so the power and drop figures are estimates.
+The supply pins are nine ``VDD`` and nine ``VSS`` straps on M9, each 1.6 µm
+wide at a pitch of 21.6 µm, running from y 1.34 to 160.66 µm. Connect the
+chip's grid to them on M9.
 
-Clocks and resets
------------------
+Static IR drop must stay under 2% per rail, and the drop inside the block and
+the drop of the chip's grid up to the block's M9 pins add. The block's share
+is 1% per rail, which is 6.3 mV at the slow corner's 0.63 V, and the other 1%
+is left to the chip's grid.
 
-``clk`` arrives at the block's registers 225 ps after the pin at SS and 132 ps
-at FF, with 14 ps of skew. ``pclk`` arrives after 135 ps at SS. Balance the
-chip's tree to these latencies. The two clocks are asynchronous.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
 
-``rst_n`` and ``presetn`` are asynchronous at the pins and are synchronised
-inside, so they need no timing from the chip. Hold ``rst_n`` low for at least
-four ``clk`` cycles and ``presetn`` for at least four ``pclk`` cycles, with both
-clocks running, because every register resets synchronously.
+   * - Figure
+     - Value
+     - Run
+   * - Worst static drop in the block, ``VSS``
+     - 4.51 mV, 0.64% of the 0.7 V supply of the sign-off, 0.72% of 0.63 V
+     - r11
+   * - Worst static drop in the block, ``VDD``
+     - 4.35 mV, 0.62% of 0.7 V
+     - r11
+   * - Power on the workload at TT and 1228.8 MHz
+     - 41.5 mW
+     - r11
+   * - SRAM part of that power
+     - 29.4 mW
+     - r11
+
+The drop was computed with ideal supplies at the M9 pins. Both worst points
+lie at a ``clk`` leaf buffer near (90.5, 82.5) µm, in the slot between buffer B
+and table 0. The SRAM power is the specification's 3 mW per 256x128 macro
+and 0.5 mW for the 32x46, added to the 4.9 mW that the SRAMs' typical views
+give, so the power and drop figures are estimates.
+
+Clocks
+------
+
+``clk`` enters on the west edge and ``pclk`` on the south edge. The two clocks
+are asynchronous, and every crossing between them is synchronised inside the
+block, so the chip needs no timing between them.
+
+The table gives the insertion delay from each clock pin to the block's clock
+sinks, without on-chip variation and without a driver at the pin. These are
+the clock tree paths that the timing models carry, checked against the routed
+block of run r11 in ``runs/r12_model_check.rst``. The SRAM clock pins are
+estimates, because the SRAM views are typical only.
+
+.. list-table:: Clock insertion delay, rising edge, r11 layout (ps)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``clk`` to registers
+     - ``clk`` to SRAM clock pins
+     - ``pclk`` to registers
+   * - SS
+     - 186.3 to 208.9
+     - 192.8 to 203.9
+     - 123.5 to 130.8
+   * - TT
+     - 140.9 to 157.9
+     - 145.5 to 153.6
+     - 93.7 to 99.8
+   * - FF
+     - 114.2 to 128.7
+     - 118.2 to 124.5
+     - 76.2 to 81.5
+
+Balance the chip's tree so that the block's ``clk`` pin receives its edge
+earlier than the chip registers that exchange data with it, by about the mean
+of the corner's range. A tree builder that reads the timing models can balance
+the pin itself from their clock tree paths.
+
+Timing models
+-------------
+
+Every arc of a model counts from the clock pin and includes the block's own
+clock tree, so time the model with propagated clocks. With an ideal clock at
+the pin, a timer takes the tree's share off every arc, and clock to output
+then reads about 209 ps short at SS. The setup and hold arcs include the
+block's 5% on-chip variation. Clock to output and the clock tree paths are
+nominal, so your own derates apply to them as to any cell. The models hold
+``func`` only.
+
+The figures below come from the routed block of run r11 with the parasitics of
+the corner. Each input was timed from a 0 ps slew and each output into 8 fF,
+the conditions at which the models agree with the block to within 0.5 ps. A
+negative setup time means the data may arrive after the clock edge at the pin.
+None of these paths passes an SRAM pin.
+
+.. list-table:: Input setup and hold against the clock pin, r11 (ps)
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Input
+     - Clock
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``s_axis_tdata[0]``
+     - ``clk``
+     - −38.1
+     - 114.9
+     - −38.1
+     - 83.1
+   * - ``s_axis_tdata[31]``
+     - ``clk``
+     - −38.2
+     - 115.1
+     - −38.5
+     - 83.6
+   * - ``s_axis_tvalid``
+     - ``clk``
+     - 117.4
+     - 98.7
+     - 52.0
+     - 69.1
+   * - ``sym_strobe``
+     - ``clk``
+     - −29.0
+     - 105.4
+     - −31.8
+     - 78.2
+   * - ``m_axis_tready``
+     - ``clk``
+     - 149.4
+     - 127.7
+     - 81.8
+     - 82.8
+   * - ``paddr[0]``
+     - ``pclk``
+     - 22.6
+     - 41.0
+     - 1.2
+     - 37.4
+   * - ``pwdata[31]``
+     - ``pclk``
+     - 18.8
+     - 51.1
+     - 3.1
+     - 37.1
+   * - ``psel``
+     - ``pclk``
+     - 337.4
+     - 50.3
+     - 168.0
+     - 36.5
+   * - ``pwrite``
+     - ``pclk``
+     - −1.5
+     - 64.3
+     - −0.3
+     - 40.6
+
+.. list-table:: Clock to output, earliest to latest, r11 (ps)
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Output
+     - Clock
+     - SS
+     - FF
+   * - ``m_axis_tdata[0]``
+     - ``clk``
+     - 402.3 to 419.7
+     - 224.0 to 232.6
+   * - ``m_axis_tdata[31]``
+     - ``clk``
+     - 421.5 to 440.4
+     - 235.7 to 244.0
+   * - ``m_axis_tvalid``
+     - ``clk``
+     - 355.2 to 380.3
+     - 204.6 to 214.9
+   * - ``s_axis_tready``
+     - ``clk``
+     - 376.7 to 391.3
+     - 212.8 to 220.3
+   * - ``prdata[0]``
+     - ``pclk``
+     - 323.3 to 336.4
+     - 187.9 to 196.7
+   * - ``pready``
+     - ``pclk``
+     - 338.5 to 358.4
+     - 187.8 to 193.6
+
+The models give ``rst_n`` and ``presetn`` setup arcs against both clocks,
+although both pins are asynchronous and are bounded in the block only by a
+maximum delay. Do not time the resets against a clock from the models. The
+models also leave out the block's exceptions with ``-through`` or ``-to``,
+which can make them tighter than the block.
+
+Port budgets
+------------
+
+The block was closed against these budgets, each counted from the mean clock
+arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Ports
+     - Budget
+     - Clock
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``sym_strobe``, ``sym_num``,
+       ``m_axis_tready`` (input delay)
+     - 366 ps
+     - ``clk``
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``s_axis_tready`` (output delay)
+     - 326 ps
+     - ``clk``
+   * - APB inputs and outputs
+     - 5 ns
+     - ``pclk``
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 366 ps in, 326 ps out
+     - the clock of the chain
+   * - Every port in ``shift``
+     - 4 ns
+     - ``pclk`` for APB, ``clk`` for the others
+
+Every input was driven by ``BUFx4_ASAP7_75t_L`` and every output loaded with
+8 fF. ``s_axis_tready`` comes from a register, with no path from
+``m_axis_tready``, so chained blocks close their handshakes within one cycle
+each.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and the APB front end's error answer.
+``presetn`` resets the APB front end and the ``clk`` half of the APB
+handshake. Each reset passes a two-flop synchroniser into each of the two
+domains, so there are four synchronisers, and every register then resets
+synchronously. Both the assertion and the release of a reset take effect two
+or three edges of the domain's clock after the pin.
+
+At power-up, run both clocks, hold ``rst_n`` and ``presetn`` low for at least
+four ``pclk`` cycles (40 ns), and release them in either order. Both clocks
+must run for the whole time, because a reset acts only through its
+synchronisers, and four ``pclk`` cycles also cover the ``clk`` domain. After
+``rst_n`` rises, APB transfers end with ``pslverr`` until the front end's copy
+of ``rst_n`` has been clear for two ``pclk`` edges, at most six edges after the
+pin. ``ITERATIONS`` is then 0, so the block passes symbols through unprocessed
+until you configure it. What each reset alone does at the ports is given in
+the interface specification.
+
+APB port
+--------
+
+The slave starts a transfer at the first ``pclk`` edge at which ``psel`` is
+high and ``pready`` is low, and it captures ``paddr``, ``pwrite`` and
+``pwdata`` at that edge, which is the end of the setup phase. ``pready`` rises
+one cycle later at the earliest, so every transfer completes in its access
+phase. A transfer that reaches the register file always has wait states.
+``penable`` is not read, because it carries nothing that the slave needs. A
+``psel`` pulse without an access phase therefore still starts a transfer, and
+a write takes effect, so your bridge must raise ``psel`` only for transfers
+that it completes.
 
 Test
 ----
 
-The scan chains are stitched by location. Chains 0 to 6 hold 920 ``clk``
-flops each and chain 7 the 94 ``pclk`` flops. Every chain inverts at each flop,
-since the scan flops have only an inverted output. In shift mode hold
-``test_mode`` and ``scan_en`` at 1 and run both clocks at 10 ns. ``test_mode``
-holds the synchronised resets inactive and ``scan_en`` opens every clock gate.
-In functional mode hold both at 0.
+The scan chains are stitched by location after placement. Each chain has its
+own ``scan_in`` and ``scan_out`` bit on the south edge and holds the flops of
+one clock.
 
-Timing budgets
---------------
+.. list-table:: Scan chains, r11
+   :header-rows: 1
+   :widths: 20 16 20 44
 
-The port budgets are those of the specification's limits: 366 ps of input delay
-on the ingress, frame-timer and ``m_axis_tready`` inputs, 326 ps of output delay
-on the egress outputs and ``s_axis_tready``, and 5 ns on APB, each counted from
-the mean clock arrival at the block's registers. ``s_axis_tready`` comes from a
-register, with no path from ``m_axis_tready``, so chained blocks close their
-handshakes within one cycle each.
+   * - Chain
+     - Clock
+     - Flops
+     - Shift cycles to load or unload
+   * - 0 to 6
+     - ``clk``
+     - 920 each
+     - 920
+   * - 7
+     - ``pclk``
+     - 94
+     - 94
+
+The chains hold all 6,534 flops of the block, and no chain ends on the first
+stage of a synchroniser. Every scan flop has only an inverted output (SDFH
+cells have QN alone), so the chain inverts at each flop, and there is no other
+inversion on the chains. Each chain has an even number of flops, so
+``scan_out`` repeats ``scan_in`` uninverted after as many cycles as the chain
+has flops. The flops at even positions from ``scan_in``, counting the first as
+1, hold the complement of the bit that was shifted in. A shift simulation of
+the r11 netlist through all eight chains matched every bit.
+
+Only shift is a signed-off test mode. Capture with ``test_mode`` at 1 and
+``scan_en`` at 0 has no constraints and was not timed, so at-speed capture is
+not covered. The SRAM macros are not on the chains and have no self-test, so
+test patterns must treat their outputs as unknown.
+
+Limits of the hand-off
+----------------------
+
+The timing models cover ``func`` only. Time ``shift`` on the netlist with its
+parasitics and ``gannet_cfr_shift.sdc``. The mode constraints do not apply to
+the timing models, because their port budgets refer to register clock pins
+inside the block, which only the netlist has.
+
+The pulse tables and the ``TABLE_CENTER`` registers do not survive scan,
+although they keep their contents through both resets. The registers are on
+the chains, and in ``shift`` every clock gate is open, so the SRAM macros are
+clocked with whatever enables the chains hold. Write the tables and their
+centres again before functional use.
+
+``scan_out`` is not static in ``func``, because each bit follows the last flop
+of its chain. ``test_mode`` must be 0 in ``func``, since at 1 it holds every
+domain out of reset.

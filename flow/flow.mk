@@ -72,13 +72,21 @@ $(FLOW_FINAL)/$(FLOW_DESIGN).png: $(FLOW_BUILD)/12_final.odb flow/pictures.tcl f
 	$(FLOW_ENV) $(FLOW_VIEW) flow/pictures.tcl > $(FLOW_BUILD)/logs/12_pictures.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/12_pictures.log; exit 1; }
 
-# Write the hand-off views, each timing model in a session of its own
-$(FLOW_HANDOFF)/$(FLOW_DESIGN).lef: $(FLOW_BUILD)/12_final.odb flow/handoff.tcl $(FLOW_COMMON)
+# Write the hand-off views, each mode's constraints and each corner's timing model in a session of its own.
+# Resolve the constraints in the open timer, because the router's timer clocks registers behind a clock gate held
+# open and gave the shift mode a reference pin that the open timer leaves unclocked.
+$(FLOW_HANDOFF)/$(FLOW_DESIGN).lef: $(FLOW_BUILD)/12_final.odb flow/handoff.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+    $(FLOW_VIEW_HOOK)
+	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "Hand-off views in $(@D)"
+	for mode in func shift; do \
+	    $(FLOW_ENV) VIEW_MODE=$$mode $(FLOW_VIEW) flow/handoff.tcl > $(FLOW_BUILD)/logs/13_handoff_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/logs/13_handoff_$$mode.log; exit 1; }; \
+	done
 	for corner in $(FLOW_VIEW_CORNERS); do \
-	    $(FLOW_ENV) VIEW_CORNER=$$corner $(FLOW_PNR) flow/handoff.tcl > $(FLOW_BUILD)/logs/13_handoff_$$corner.log 2>&1 \
-	        || { tail -20 $(FLOW_BUILD)/logs/13_handoff_$$corner.log; exit 1; }; \
+	    $(FLOW_ENV) VIEW_CORNER=$$corner VIEW_HOOK=$(abspath $(FLOW_VIEW_HOOK)) $(FLOW_PNR) flow/handoff.tcl \
+	        > $(FLOW_BUILD)/logs/13_handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/13_handoff_$$corner.log; exit 1; }; \
 	done
 
 floorplan_check: $(FLOW_BUILD)/6_detail_place.odb

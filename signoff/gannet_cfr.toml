@@ -7,6 +7,15 @@ synth = "build/gannet_cfr/synth/gannet_cfr.v"
 def = "build/gannet_cfr/final/gannet_cfr.def"
 gds = "build/gannet_cfr/final/gannet_cfr.gds"
 
+# Hand-off views, equal to the ones that make handoff writes
+[[rebuilt]]
+committed = "views/gannet_cfr.lef"
+built = "build/gannet_cfr/handoff/gannet_cfr.lef"
+
+[[rebuilt]]
+committed = "views/gannet_cfr_*.lib"
+built = "build/gannet_cfr/handoff/gannet_cfr_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gannet_cfr_func.sdc"]
