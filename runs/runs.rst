@@ -99,6 +99,26 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 17,118
      - 38,352
+   * - r12
+     - d41c6d0
+     - timing models against the block
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r13
+     - 68f9b09
+     - whole sign-off, PASS, 21 faults caught
+     - 0 (+41.7 slack)
+     - 0
+     - +9.8
+     - 0
+     - 0 router, 0 KLayout
+     - 17,118
+     - 38,352
 
 Records
 -------
@@ -114,4 +134,6 @@ Records
 - ``r09_own_checks.rst``: each of the project's own checks failing on a bad input.
 - ``r10_upright_macro_row.rst``: all macros upright in one north row; routing clean.
 - ``r11_signoff_pass.rst``: the 1.2:1 die, kept port buffers and the first passing whole sign-off.
-- ``signoff.csv``: the figures of r11, written by the sign-off command's ``--record``.
+- ``r12_model_check.rst``: the timing models timed against the routed block at SS, TT and FF.
+- ``r13_closing_signoff.rst``: the outline goal, planted faults, committed views and the worst paths.
+- ``signoff.csv``: the figures of r11, written by the sign-off command's ``--record`` and unchanged by r13.
