@@ -139,7 +139,8 @@ What was not checked
 The SRAM timing views are typical only, so every slack on a path through an
 SRAM pin, and the power and drop that rest on the specification's macro
 figures, are estimates. The DRC deck ran on 68 of the die's 340 windows, as
-the sign-off command chooses. The ``rtl`` check notes that 926 of 20,845
+the sign-off command chooses, and 41,680 markers in 14 rules that stock blocks
+break too were not judged (as in r11). The ``rtl`` check notes that 926 of 20,845
 compare points rest on 20,000 random cycles rather than a proof. Three hazards
 have no planted fault, for the reasons given in the verification plan, and the
 stall missing from a buffer macro's enable is caught only by the probes, which

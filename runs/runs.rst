@@ -119,6 +119,16 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 17,118
      - 38,352
+   * - r14
+     - 703793e
+     - release 1.0, clean clone, PASS
+     - 0 (+41.7 slack)
+     - 0
+     - +9.8
+     - 0
+     - 0 router, 0 KLayout
+     - 17,118
+     - 38,352
 
 Records
 -------
@@ -136,4 +146,5 @@ Records
 - ``r11_signoff_pass.rst``: the 1.2:1 die, kept port buffers and the first passing whole sign-off.
 - ``r12_model_check.rst``: the timing models timed against the routed block at SS, TT and FF.
 - ``r13_closing_signoff.rst``: the outline goal, planted faults, committed views and the worst paths.
+- ``r14_release_1_0.rst``: release 1.0 rebuilt and signed off from a clean clone.
 - ``signoff.csv``: the figures of r11, written by the sign-off command's ``--record`` and unchanged by r13.
