@@ -1,5 +1,7 @@
 # Port timing of the block or of its timing model
 
+source [file join [file dirname [file normalize [info script]]] kit_liberty.tcl]
+
 set side $::env(CHECK_SIDE)
 set corner $::env(CHECK_CORNER)
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -8,15 +10,7 @@ puts "Timing the $side at $corner"
 
 # Read the routed block with the kit's views of the corner, or a wrapper around the timing model
 if {$side eq "block"} {
-    foreach vt {LVT SLVT} {
-        foreach group [list SIMPLE_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                           AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz \
-                           SEQ_${vt}_${corner}_nldm_220123.lib] {
-            read_liberty $lib_dir/asap7sc7p5t_$group
-        }
-    }
-    read_liberty $lib_dir/fakeram_256x128.lib
-    read_liberty $lib_dir/fakeram_32x46.lib
+    read_kit_liberty $lib_dir $corner
     read_verilog $::env(CHECK_NETLIST)
     link_design gannet_cfr
     read_spef $::env(CHECK_SPEF)

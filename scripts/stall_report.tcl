@@ -1,5 +1,7 @@
 # Stall net report at one corner
 
+source [file join [file dirname [file normalize [info script]]] kit_liberty.tcl]
+
 # Read the kit's views of the corner, the routed layout, its parasitics and the constraints
 set platform /opt/orfs/flow/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -9,15 +11,7 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_32x46.lef
-foreach vt {LVT SLVT} {
-    foreach group [list SIMPLE_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                       AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz \
-                       SEQ_${vt}_${corner}_nldm_220123.lib] {
-        read_liberty $lib_dir/asap7sc7p5t_$group
-    }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram_32x46.lib
+read_kit_liberty $lib_dir $corner
 read_def $::env(STALL_DEF)
 if {[info exists ::env(STALL_SPEF)] && $::env(STALL_SPEF) ne ""} {
     read_spef $::env(STALL_SPEF)
