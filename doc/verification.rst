@@ -118,6 +118,13 @@ Own checks on netlists and layouts
    * - ``make stall-report``
      - The stall net's worst setup and hold slack and buffer depth from routed
        timing at SS and FF
+   * - ``make check-models``
+     - 88 port arcs a corner timed from each hand-off timing model and from
+       the routed block with its parasitics, at SS, TT and FF, within 2 ps or
+       2%
+   * - ``make equiv``
+     - The detailed-placement netlist proved equal to the RTL with
+       ``test_mode`` and ``scan_en`` held low
 
 Planted faults
 --------------
