@@ -52,3 +52,7 @@ equiv: $(EQUIV_NET) tools/equiv_job.yaml
 	grep -h "Verdict\|diagnosis" eqcheck.out; \
 	if [ $$status -ne 0 ]; then echo "equiv: FAILED, exit $$status (see $$real/report.json)"; exit 1; fi; \
 	echo "equiv: netlist equivalent to the RTL"
+
+# Register-paired comparison for the functional ECO
+ECO_COMPARE_SCRIPT := tools/eco_compare.py
+ECO_COMPARE = $(PYTHON) $(ECO_COMPARE_SCRIPT) --threads 4 --wall 900 $(addprefix --lib ,$(EQUIV_LIBS))
