@@ -8,6 +8,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 include tools/sim.mk
 include flow/flow.mk
 -include tools/equiv.mk
+include eco/eco.mk
 
 .PHONY: all model-test cases-check bench bench-lanes2 bench-probes lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report check-models views
 
