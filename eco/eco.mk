@@ -101,3 +101,16 @@ $(ECO_HANDOFF)/$(FLOW_DESIGN).lef: $(ECO_BUILD)/12_final.odb flow/handoff.tcl $(
 # Frozen table of the sign-off, from the patch
 $(ECO_BUILD)/patch/frozen.toml: $(ECO_PATCH) eco/frozen_table.py
 	$(PYTHON) eco/frozen_table.py $(ECO_BUILD)/patch/patch.json $@
+
+# Sign-off of release 1.1: the source checks on the patched copy, and the project's own checks on its layout
+ECO_CONFIG := signoff/gannet_cfr_last_symbol.toml
+
+.PHONY: eco-function own-checks-eco
+
+eco-function: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-eco-function
+
+own-checks-eco: eco-final
+	$(PYTHON) flow/check_floorplan.py $(ECO_FINAL)/$(FLOW_DESIGN).def --chains
+	$(MAKE) scan-shift xcheck LAYOUT_DEF=$(ECO_FINAL)/$(FLOW_DESIGN).def OWN_OUT=$(ECO_BUILD)/own
+	$(MAKE) stall-report STALL_FINAL=$(ECO_FINAL) OWN_OUT=$(ECO_BUILD)/own

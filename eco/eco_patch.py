@@ -10,7 +10,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist, read_pin_directions, function_of  # noqa: E402
-from simulate import Simulator, leaf_source, read_functions  # noqa: E402
+from simulate import PATTERN_WORDS, Simulator, leaf_source, read_functions  # noqa: E402
 
 WIDTH = 8192
 SEED = "gannet-eco"
@@ -110,6 +110,7 @@ class Patch:
                     self.base_index.setdefault(self.base_hash(net), target)
         self.old = old
         self.new = new
+        self.mask = 0
         self.directions = directions
         self.old_values = old_values
         self.new_values = new_values
@@ -187,6 +188,129 @@ class Patch:
             raise ValueError(f"new register {name} drives its {pin}, only QN is handled")
         return self.new_flops[name]["qn"]
 
+    def cost(self, net, seen):
+        """Gates that copying a net of the new netlist would add"""
+        stack = [net]
+        count = 0
+        while stack:
+            current = stack.pop()
+            if current in seen or (current, False) in self.mapped:
+                continue
+            seen.add(current)
+            driver = self.new.driver.get(current)
+            if driver is None or driver[0] == "PORT":
+                continue
+            name, _ = driver
+            if self.new.is_sequential(name) or self.new_values[current] in self.index:
+                continue
+            master, pins = self.new.cells[name]
+            count += 1
+            stack.extend(n for p, n in pins.items() if self.directions[master][p] != "OUTPUT")
+        return count
+
+    def cone_nets(self, net):
+        """Nets in the fan-in of a net of the new netlist, up to registers and ports"""
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = self.new.driver.get(current)
+            if driver is None or driver[0] == "PORT" or self.new.is_sequential(driver[0]):
+                continue
+            master, pins = self.new.cells[driver[0]]
+            stack.extend(n for p, n in pins.items() if self.directions[master][p] != "OUTPUT")
+        return seen
+
+    def add_gate(self, master, pins):
+        name = f"eco_fix_{len(self.cells)}"
+        output = self.new_net()
+        self.cells[name] = {"master": master, "pins": dict(pins, Y=output), "from": name}
+        return output
+
+    def polarity(self, value, net):
+        """Net of the patched layout carrying a value, or its complement through an inverter"""
+        mask = self.mask
+        if value in self.index:
+            return self.index[value][1]
+        if (~value & mask) in self.index:
+            return self.add_gate("INVx1_ASAP7_75t_L", {"A": self.index[~value & mask][1]})
+        return self.map_net(net, False)
+
+    def rectify(self, new_net, old_net):
+        """Keep the old cone and switch to a small new term where the two differ, if such a term is found"""
+        mask = self.mask
+        fn = self.new_values[new_net]
+        fo = self.old_values[old_net]
+        delta = fn ^ fo
+
+        # Candidate selects: nets that cover every differing pattern, alone or ANDed in pairs, cheapest first
+        covers = sorted((bin(value).count("1"), net) for net, value in self.new_values.items()
+                        if value & delta == delta and value != mask)[:150]
+        prices = {net: self.cost(net, set()) for _, net in covers}
+        options = [(prices[net], (net,)) for _, net in covers]
+        for index, (_, first) in enumerate(covers):
+            for _, second in covers[index + 1:]:
+                if prices[first] + prices[second] < 12:
+                    options.append((prices[first] + prices[second] + 1, (first, second)))
+        options.sort(key=lambda option: option[0])
+
+        # Terms: nets of the new cone, cheapest first
+        terms = sorted((self.cost(net, set()), net) for net in self.cone_nets(new_net) if net in self.new_values)
+        best = None
+        for price, nets in options:
+            if best is not None and price >= best[0]:
+                break
+            value = mask
+            for net in nets:
+                value &= self.new_values[net]
+            on = fn & value
+            if on == 0:
+                best = (price, nets, "clear", None, False)
+                continue
+            if on == value:
+                best = (price, nets, "set", None, False)
+                continue
+            for term_price, term in terms:
+                if best is not None and price + term_price >= best[0]:
+                    break
+                term_value = self.new_values[term]
+                if term_value & value == on:
+                    best = (price + term_price, nets, "mux", term, False)
+                    break
+                if ~term_value & value == on:
+                    best = (price + term_price + 1, nets, "mux", term, True)
+                    break
+        if best is None:
+            return None
+        total, nets, kind, term, inverted = best
+        value = mask
+        for net in nets:
+            value &= self.new_values[net]
+        log(f"switch {kind} on {' & '.join(nets)} (covers {bin(value).count('1')} patterns of which "
+            f"{bin(delta).count('1')} differ), term {term}, {total} new gates")
+
+        # Build the select, then the switch
+        selects = [self.map_net(net, False) for net in nets]
+        select_net = selects[0] if len(selects) == 1 else \
+            self.add_gate("AND2x2_ASAP7_75t_L", {"A": selects[0], "B": selects[1]})
+        if kind == "set":
+            return self.add_gate("OR2x2_ASAP7_75t_L", {"A": old_net, "B": select_net})
+        if kind == "clear" or fo & value:
+            select_inverse = self.index[~value & mask][1] if (~value & mask) in self.index else \
+                self.add_gate("INVx1_ASAP7_75t_L", {"A": select_net})
+        if kind == "clear":
+            return self.add_gate("AND2x2_ASAP7_75t_L", {"A": old_net, "B": select_inverse})
+        term_net = self.map_net(term, False)
+        if inverted:
+            term_net = self.add_gate("INVx1_ASAP7_75t_L", {"A": term_net})
+        if fo & value == 0:
+            return self.add_gate("AO21x1_ASAP7_75t_L", {"A1": select_net, "A2": term_net, "B": old_net})
+        return self.add_gate("AO22x1_ASAP7_75t_L", {"A1": select_net, "A2": term_net, "B1": select_inverse,
+                                                    "B2": old_net})
+
     def _copy_gate(self, name, out_pin, full):
         copy = f"eco_{name}" if not full else f"eco_full_{name}"
         if copy not in self.cells:
@@ -227,7 +351,7 @@ def main():
         for entry in json.load(open(args.patterns)):
             patterns.append({tuple(key.split(" ")): value for key, value in entry.items()})
     leaves = leaf_source(SEED, WIDTH, patterns)
-    width = WIDTH + 64 * len(patterns)
+    width = WIDTH + 64 * PATTERN_WORDS * len(patterns)
     old_values = Simulator(old, functions, width).run(leaves)
     new_values = Simulator(new, functions, width).run(leaves)
     log(f"simulated {WIDTH} random patterns and {len(patterns)} words around counterexamples "
@@ -258,8 +382,15 @@ def main():
     # Copy their cones
     base = Netlist(args.base, directions) if args.base else None
     patch = Patch(old, new, directions, old_values, new_values, full, base)
+    patch.mask = (1 << width) - 1
+    rectified = 0
     for (cell, pin), whole in changed:
-        net = patch.map_net(new_points[(cell, pin)], whole)
+        net = None
+        if not whole and cell in old.cells and cell != "PORT":
+            net = patch.rectify(new_points[(cell, pin)], old_points[(cell, pin)])
+            rectified += net is not None
+        if net is None:
+            net = patch.map_net(new_points[(cell, pin)], whole)
         if cell == "PORT":
             raise SystemExit(f"eco-patch: output port {pin} changes, which is not handled")
         if cell in old.cells:
@@ -306,6 +437,7 @@ def main():
                 driver = old.driver.get(net)
                 if driver and driver[0] != "PORT":
                     work.append(driver[0])
+    log(f"{rectified} endpoints keep their old cone behind a switch to a new term")
     log(f"{len(patch.cells)} gates and {len(patch.new_flops)} registers added, {len(dead)} gates removed, "
         f"{len(patch.reconnect)} register pins reconnected")
 
@@ -326,6 +458,11 @@ def main():
 
 def tcl_name(name):
     return "{" + name + "}"
+
+
+def db_name(name):
+    """Instance or net name as the database holds names read from Verilog, with bus brackets escaped"""
+    return "{" + name.replace("[", "\\[").replace("]", "\\]") + "}"
 
 
 def write_tcl(patch, path):
@@ -357,18 +494,18 @@ def write_tcl(patch, path):
         # Add gates and registers
         out.write("\n# Add the copied gates\n")
         for name, cell in patch["cells"].items():
-            out.write(f"set inst [odb::dbInst_create $eco_block [eco_master {cell['master']}] {tcl_name(name)}]\n")
+            out.write(f"set inst [odb::dbInst_create $eco_block [eco_master {cell['master']}] {db_name(name)}]\n")
             out.write("lappend eco_added $inst\n")
             for pin, net in cell["pins"].items():
                 out.write(f"eco_connect $inst {pin} {tcl_name(net)}\n")
         out.write("\n# Add the new registers as scan flops, clocked and chained later\n")
         for name, flop in patch["new_flops"].items():
-            out.write(f"set inst [odb::dbInst_create $eco_block [eco_master {flop['master']}] {tcl_name(name)}]\n")
+            out.write(f"set inst [odb::dbInst_create $eco_block [eco_master {flop['master']}] {db_name(name)}]\n")
             out.write("lappend eco_added $inst\nlappend eco_new_flops $inst\n")
             out.write(f"eco_connect $inst D {tcl_name(flop['d'])}\n")
             out.write(f"eco_connect $inst QN {tcl_name(flop['qn'])}\n")
             siblings = " ".join(tcl_name(name) for name in flop["siblings"])
-            out.write(f"dict set eco_siblings {tcl_name(name)} [list {siblings}]\n")
+            out.write(f"dict set eco_siblings {db_name(name)} [list {siblings}]\n")
 
         # Reconnect changed register inputs
         out.write("\n# Move the changed register inputs to their new cones\n")

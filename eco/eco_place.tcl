@@ -89,32 +89,30 @@ foreach flop $eco_new_flops {
 }
 global_connect
 
-# Clear the fill and legalise the new cells with every start cell locked
+# Size the new cells for the paths they sit on, with every start cell held, then legalise them
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        $inst setDoNotTouch 1
         lappend locked $inst
     }
 }
-detailed_placement
-check_placement -verbose
-
-# Repair what the patch breaks, touching only new cells and the buffers that repair adds
-estimate_parasitics -global_routing
-foreach inst $locked {
-    $inst setDoNotTouch 1
-}
+estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_cell_moves -skip_gate_cloning
 detailed_placement
 foreach inst $locked {
     $inst setDoNotTouch 0
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Keep the names of the start cells for the routed stage
+set handle [open $report_dir/eco_start_cells.txt w]
+foreach name [dict keys $start_masters] { puts $handle $name }
+close $handle
 
 # Drop the wires of the touched nets and route them again
 foreach name [lsort -unique $eco_touched] {

@@ -24,6 +24,10 @@ proc extract_and_time {} {
 }
 
 # Repair a routed miss with new cells only, and route the touched nets again
+set start_cells {}
+set handle [open $report_dir/eco_start_cells.txt]
+foreach name [split [string trim [read $handle]] "\n"] { dict set start_cells $name 1 }
+close $handle
 set rounds 0
 while {[extract_and_time] && $rounds < $eco_route_rounds} {
     incr rounds
@@ -33,15 +37,16 @@ while {[extract_and_time] && $rounds < $eco_route_rounds} {
     }
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells [$inst getName]]} continue
         $inst setPlacementStatus LOCKED
         $inst setDoNotTouch 1
         lappend locked $inst
     }
+    remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin [expr {$hold_margin / 2}]
+    repair_timing -setup -setup_margin 0 -skip_cell_moves
+    repair_timing -hold -hold_margin 0 -hold_missed_only
     detailed_placement
     foreach inst $locked {
         $inst setDoNotTouch 0

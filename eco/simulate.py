@@ -105,6 +105,9 @@ class Simulator:
         return values
 
 
+PATTERN_WORDS = 4
+
+
 def leaf_source(seed, width, patterns=()):
     """Random leaf values, the same for a key in every netlist; some words lean to 0 or to 1, and a word of 64
     patterns follows for each given pattern, with its leaves held and the rest random"""
@@ -123,10 +126,18 @@ def leaf_source(seed, width, patterns=()):
                     bits |= generator.getrandbits(64) | generator.getrandbits(64)
                 word |= bits << chunk
             for index, pattern in enumerate(patterns):
-                bits = generator.getrandbits(64)
-                if key in pattern:
-                    bits = (1 << 64) - 1 if pattern[key] else 0
-                word |= bits << (width + 64 * index)
+                for copy in range(PATTERN_WORDS):
+                    bits = generator.getrandbits(64)
+                    if key in pattern:
+                        held = (1 << 64) - 1 if pattern[key] else 0
+                        if copy:
+                            # Hold the leaf in about seven patterns of eight, so that the leaves a difference
+                            # does not need are seen to vary
+                            keep = generator.getrandbits(64) | generator.getrandbits(64) | generator.getrandbits(64)
+                            bits = (held & keep) | (bits & ~keep & ((1 << 64) - 1))
+                        else:
+                            bits = held
+                    word |= bits << (width + 64 * (PATTERN_WORDS * index + copy))
             cache[key] = word
         return cache[key]
     return value
