@@ -22,18 +22,22 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command, taking sources, plusargs and --top")
     parser.add_argument("--out", required=True, help="folder for the logs")
     parser.add_argument("--define", action="append", default=[], help="macro definition for the build")
-    parser.add_argument("--runs", default="tb/runs.txt")
+    parser.add_argument("--runs", help="file of runs, by default tb/runs.txt beside the design description")
+    parser.add_argument("--design", default="design.json", help="design description, with the bench models and probes taken from its folder")
     parser.add_argument("--only", action="append", default=[], help="plusargs of a run to use instead of the file")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--probes", action="store_true", help="bind the hazard counters of tb/probes into the design")
     args = parser.parse_args()
 
-    design = json.load(open("design.json"))
-    sources = sorted(os.path.join("tb/models", name) for name in os.listdir("tb/models"))
+    design = json.load(open(args.design))
+    models = os.path.join(os.path.dirname(args.design), "tb/models")
+    probes = os.path.join(os.path.dirname(args.design), "tb/probes")
+    sources = sorted(os.path.join(models, name) for name in os.listdir(models))
     sources += design["files"] + design["bench"]["files"]
     if args.probes:
-        sources += sorted(os.path.join("tb/probes", name) for name in os.listdir("tb/probes") if name.endswith(".sv"))
-    runs = args.only or [line.strip() for line in open(args.runs) if line.strip()]
+        sources += sorted(os.path.join(probes, name) for name in os.listdir(probes) if name.endswith(".sv"))
+    runs_file = args.runs or os.path.join(os.path.dirname(args.design), "tb/runs.txt")
+    runs = args.only or [line.strip() for line in open(runs_file) if line.strip()]
     os.makedirs(args.out, exist_ok=True)
 
     def run(plusargs):

@@ -266,6 +266,13 @@ def main():
             chain.inversions, chain.buffers, detail), flush=True)
         passed += ok
     failed = len(chains) - passed
+
+    # Every scan flop must sit on a chain, or the tester can neither load nor unload it
+    traced = {name for chain in chains for name in chain.flops}
+    missing = sorted(scan_flops - traced)
+    print("%s  chains hold %d of %d scan flops%s" % ("PASS" if not missing else "FAIL", len(traced & scan_flops),
+          len(scan_flops), ", off every chain: " + ", ".join(missing[:5]) if missing else ""), flush=True)
+    failed += bool(missing)
     log("scan: %.1f s in all" % (time.time() - start))
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 and status == 0 else 1
