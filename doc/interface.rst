@@ -316,6 +316,29 @@ by ``rst_n``. ``presetn`` changes no register.
      - 0
      - Accepted peaks of iterations 0 to 3 of the last processed symbol,
        0 to 32 each.
+   * - 0x038
+     - ``LAST_SYMBOL``
+     - RO
+     - [7:0]
+     - 0
+     - ``sym_num`` of the last processed symbol, the one that
+       ``SYMBOL_CYCLES``, ``STALL_CYCLES`` and ``SYMBOL_PEAKS`` describe.
+       Added in release 1.1. In release 1.0 the address is unmapped, so an
+       access ends with ``pslverr`` and a read returns 0.
+   * -
+     -
+     -
+     - [9:8]
+     - 0
+     - Pulse table that the schedule gave that symbol when its processing
+       started.
+   * -
+     -
+     -
+     - [16]
+     - 0
+     - ``VALID``, set when the first processed symbol after ``rst_n`` ends
+       processing.
    * - 0x040, 0x044, 0x048, 0x04C
      - ``TABLE_CENTER0`` to ``TABLE_CENTER3``
      - RW
@@ -338,11 +361,32 @@ by ``rst_n``. ``presetn`` changes no register.
 
 The writes of ``ITERATIONS``, ``WINDOW`` and ``THRESHOLD0`` to
 ``THRESHOLD3`` are checked on the whole 32-bit write value. Any write to
-``FRAMING_ERRORS`` or ``DROPPED_PEAKS`` clears the counter. Coefficient m lies
+``FRAMING_ERRORS`` or ``DROPPED_PEAKS`` clears the counter. A write to
+``ID``, ``LANES``, ``SYMBOL_CYCLES``, ``STALL_CYCLES``, ``SYMBOL_PEAKS`` or
+``LAST_SYMBOL`` is answered with OKAY and ignored. Coefficient m lies
 in lane m & 3 of word m >> 2 of the table macro, so a coefficient write is a
 read-modify-write of that word, and the other three coefficients keep their
 values. The tables and the ``TABLE_CENTER`` registers have no reset and keep
 their contents through both resets.
+
+Symbol statistics
+-----------------
+
+``SYMBOL_CYCLES``, ``STALL_CYCLES``, ``SYMBOL_PEAKS`` and ``LAST_SYMBOL`` are
+updated together, in one ``clk`` cycle at the end of processing of each
+processed symbol. A symbol that is released unprocessed, because of its bypass
+bit, ``ITERATIONS`` = 0 or a ``sym_num`` of 140 or more, leaves all four
+unchanged. Until the first processed symbol after ``rst_n`` ends, ``VALID``
+is 0 and the four registers hold their reset values.
+
+Each APB read returns one register, so a symbol can end between the reads of
+the statistics. To read a set that belongs to one symbol, read
+``LAST_SYMBOL``, then the statistics you need, then ``LAST_SYMBOL`` again.
+When the two ``LAST_SYMBOL`` values are equal, the statistics describe the
+symbol that it names. Otherwise repeat the sequence. The rule holds while the
+sequence takes less than a radio frame (140 symbols, 10 ms at the nominal
+rate). A longer sequence can miss a later symbol with the same number and
+table.
 
 Error responses
 ---------------
@@ -482,10 +526,11 @@ Where requests meet
      - APB write and an increment in the same cycle
      - The order is free, so the events of that cycle may or may not be
        counted.
-   * - ``SYMBOL_CYCLES``, ``STALL_CYCLES``, ``SYMBOL_PEAKS``
+   * - ``SYMBOL_CYCLES``, ``STALL_CYCLES``, ``SYMBOL_PEAKS``,
+       ``LAST_SYMBOL``
      - APB read and the update at the end of processing
      - The order is free. A read returns the whole old or the whole new
-       value.
+       value. The four registers are updated in the same ``clk`` cycle.
    * - Symbol in progress
      - Strobe at position 1 to S − 1
      - Framing error. The symbol is cut and released as zeros.

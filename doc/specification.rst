@@ -261,7 +261,9 @@ a symbol takes at most 67,584 + 4 × (320 + 100) = 69,264 cycles. This is within
 the specification's limit of 70,000 cycles and the engine window of 81,920.
 ``SYMBOL_CYCLES`` and ``STALL_CYCLES`` report the measured figures of the last
 processed symbol, and the workload run of the testbench prints them for a
-symbol at the peak-list limit with ``WINDOW`` = 4.
+symbol at the peak-list limit with ``WINDOW`` = 4. ``LAST_SYMBOL`` names that
+symbol and its pulse table, as described in the interface specification
+(``doc/interface.rst``, Symbol statistics).
 
 Arithmetic
 ----------

@@ -54,12 +54,106 @@ run names are their plusargs.
    * - ``+case=table_stall +gap=0``
      - Table 1 rewritten while three symbols at the peak-list limit stall on
        table 0, then used by a later symbol.
-   * - ``+case=refill_gaps +gap=0``
+   * - ``+case=refill_gaps +gap=0 +race``
      - Thirteen symbols at one beat a cycle with 0 to 7 unframed beats between
        them, so that drain reads and refill writes meet on one buffer macro.
+       Figure reads run back to back while the symbols end (see
+       `LAST_SYMBOL`_).
 
 ``make bench-lanes2`` runs ``+case=smoke2`` on the two-lane build, and
 ``make lanes3-refused`` checks that three lanes stop elaboration.
+
+LAST_SYMBOL
+-----------
+
+Release 1.1 adds the read-only register ``LAST_SYMBOL`` at 0x038. It names
+the symbol that ``SYMBOL_CYCLES``, ``STALL_CYCLES`` and ``SYMBOL_PEAKS``
+describe and is updated in the same ``clk`` cycle as they are, so software
+reads ``LAST_SYMBOL``, then the figures, then ``LAST_SYMBOL`` again, and the
+figures belong to one symbol when both reads are equal. The model keeps the
+register as well, and ``tests/cases/range`` now expects a write to 0x038 to be
+ignored with OKAY and a read to return 0 before any symbol.
+
+The testbench computes the expected value itself, so the other cases are
+unchanged. It keeps every ``ITERATIONS`` and ``SCHEDULE`` write that it has
+made since ``rst_n``, with the beat from which the write applies, and from
+these it decides for each complete symbol whether it is processed and with
+which table. A symbol with the bypass bit, with ``ITERATIONS`` of 0 or with a
+``sym_num`` of 140 or more is released unprocessed and changes neither the
+figures nor ``LAST_SYMBOL``.
+
+Every figure read of the bench is such a sequence of five reads. A run makes
+one after the resets, one after each symbol's first release, and one at the
+end, and ``+case=refill_gaps +gap=0 +race`` makes them back to back through
+its whole traffic. Each read of ``LAST_SYMBOL`` is checked as follows.
+
+- Reserved bits read 0, and the register reads 0 while ``VALID`` is clear.
+- It names the last processed symbol that is sure to have ended, or a later
+  processed one whose last beat was taken before the read ended. A symbol is
+  sure to have ended once the beat that releases its first sample has been
+  taken, and at the end of a case once the engine is idle.
+- It never names an earlier symbol than a previous read did.
+
+When both reads are equal, the figures must equal those read at every other
+such sequence for that symbol, and 0 where no symbol has been processed
+since ``rst_n``. When the reads differ, an update fell between them, and
+each figure must equal the value of one of the symbols named by the two
+reads, so a figure read across the update is whole, either old or new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - What it adds for ``LAST_SYMBOL``
+   * - every run
+     - The reset value after power-up, every processed symbol in turn, the
+       exact value at the end of the case, and a write of 0xFFFFFFFF that
+       answers OKAY and changes nothing.
+   * - ``+case=config_live``
+     - Symbols 3 and 4 on table 0, symbol 5 on table 1, and the bypassed
+       symbol 6, after which the register keeps naming symbol 5.
+   * - ``+case=collisions``
+     - Eight symbols on table 2.
+   * - ``+case=bypass``
+     - A bypassed first symbol, which leaves ``VALID`` clear, ``ITERATIONS``
+       of 0, and bypassed and processed symbols in turn.
+   * - ``+case=framing``
+     - A complete symbol with ``sym_num`` 200 and cut symbols, none of which
+       updates it.
+   * - ``+case=reset_core_a +reset=core +case2=reset_core_b``
+     - A figure read in mid-traffic just before ``rst_n``, a read of
+       ``LAST_SYMBOL`` in the first ``pclk`` cycle after the reset, which must
+       end with ``pslverr``, the reset value once transfers are served again,
+       and a first symbol after the reset that is not processed and leaves
+       ``VALID`` clear.
+   * - ``+case=refill_gaps +gap=0 +race``
+     - Reads through the ends of twelve processed symbols and one bypassed
+       one. While each symbol is processed, the bench also rewrites its
+       schedule entry with both table bits inverted and the bypass bit set,
+       which must not change the table in ``LAST_SYMBOL``. The run fails when fewer than
+       four sequences straddle an update, when one of them cannot be judged,
+       or when fewer than four entries are rewritten.
+
+The reads straddle each update, but the bench cannot see from the pins
+whether a read was taken in the update cycle itself, and no run forces that.
+No processed symbol uses table 3, so ``LAST_SYMBOL`` is never seen with both
+table bits set.
+
+The bench takes its cases from ``tests/cases`` beside its own source file, so
+the copy that ``make eco-src`` builds in ``build/last_symbol/src`` reads its
+own vectors. To run it on that copy, give ``scripts/run_bench.py`` the
+simulator command that ``tools/sim.mk`` sets as ``SIM_RUN``.
+
+.. code-block:: text
+
+   make eco-src
+   python3 scripts/run_bench.py --sim "SIM_RUN" --out build/bench-eco \
+       --design build/last_symbol/src/design.json
+
+The runs are taken from ``tb/runs.txt`` beside the design description. On the
+RTL of release 1.0, where 0x038 is unmapped, every run of this bench fails at
+its first read of ``LAST_SYMBOL``.
 
 Probes
 ------
@@ -151,7 +245,7 @@ if the named bench run or own check fails on it.
      - ``make bench-probes`` only (``stalled_enables``)
    * - ``refill_before_drain``
      - refill write before the drain read (R15)
-     - ``+case=refill_gaps +gap=0``
+     - ``+case=refill_gaps +gap=0 +race``
    * - ``stall_gates_every_table``
      - host writes to an unused table lost in a stall (R14)
      - ``+case=table_stall +gap=0``
@@ -206,6 +300,38 @@ if the named bench run or own check fails on it.
    * - ``unreset_register``
      - reset cut from the ``m_axis_tvalid`` register
      - ``make xcheck``
+
+The faults of ``LAST_SYMBOL`` are in ``eco/last_symbol/faults``. Each patch
+applies to ``cfr_engine.sv`` in the copy that ``make eco-src`` builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fault
+     - Error
+     - Caught by
+   * - ``last_symbol_late``
+     - names the processed symbol before the last one
+     - ``+case=config_live``
+   * - ``last_symbol_never_valid``
+     - ``VALID`` never set
+     - ``+case=reset_core_a +reset=core +case2=reset_core_b``
+   * - ``last_symbol_valid_at_reset``
+     - ``VALID`` set by ``rst_n``
+     - ``+case=reset_core_a +reset=core +case2=reset_core_b``
+   * - ``last_symbol_table_swapped``
+     - the two table bits swapped
+     - ``+case=config_live``
+   * - ``last_symbol_live_table``
+     - table taken from the schedule entry at the end of processing
+     - ``+case=refill_gaps +gap=0 +race``
+   * - ``last_symbol_bypass_updates``
+     - a symbol released unprocessed updates the register
+     - ``+case=bypass``
+   * - ``last_symbol_at_start``
+     - updated at the start of processing, ahead of the figures
+     - ``+case=refill_gaps +gap=0 +race``
 
 Three hazards have no planted fault. The stall term in a table's read enable
 never acts, because tables are read only in apply passes and the stall is
