@@ -59,13 +59,17 @@ early: $(FLOW_BUILD)/6_detail_place.odb
 check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	$(PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/6_detail_place.def --chains
 
-ci: model-test cases-check bench bench-lanes2 bench-probes lanes3-refused xcheck-rtl function place check-floorplan scan-shift xcheck equiv early
+ci: model-test cases-check bench bench-lanes2 bench-probes lanes3-refused xcheck-rtl function place check-floorplan scan-shift xcheck equiv early \
+    eco-function
 
 # Whole sign-off of the final layout, then the project's own checks on it
 FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def
 
-signoff: final handoff
-	$(SIGNOFF) run $(CONFIG); status=$$?; $(MAKE) own-checks || exit 1; exit $$status
+# Release 1.0 first, then release 1.1, the ECO on its layout; each sign-off empties only its own folder
+signoff: final handoff handoff-shift eco-final eco-handoff eco-handoff-shift
+	$(SIGNOFF) run $(CONFIG); first=$$?; $(MAKE) own-checks || exit 1; \
+	$(SIGNOFF) run $(ECO_CONFIG); second=$$?; $(MAKE) own-checks-eco || exit 1; \
+	exit $$(( first || second ))
 
 own-checks: final
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --chains
@@ -73,22 +77,34 @@ own-checks: final
 	$(MAKE) stall-report
 	$(MAKE) check-models
 
-# Timing models against the routed block, one corner a session
-check-models: handoff
-	$(PYTHON) scripts/check_models.py --handoff $(FLOW_HANDOFF) --out build/check_models
+# Timing models of both modes against the routed block of a layout folder, one session a corner, mode and side.
+# Call it once for each folder, with the name of the target and an output folder.
+define model_check
+.PHONY: $(1)
+$(1): $(2)/handoff/$(FLOW_DESIGN).lef \
+    $(foreach corner,$(FLOW_VIEW_CORNERS),$(2)/handoff/shift/$(FLOW_DESIGN)_$(corner).lib)
+	$(PYTHON) scripts/check_models.py --handoff $(2)/handoff --layout $(2) --out $(3)
+endef
+
+$(eval $(call model_check,check-models,$(FLOW_BUILD),build/check_models))
+$(eval $(call model_check,check-models-eco,$(ECO_BUILD),$(ECO_BUILD)/own/check_models))
 
 # Copy the abstract and timing models that the sign-off compares with each build
 views: handoff
 	cp $(FLOW_HANDOFF)/$(FLOW_DESIGN).lef $(FLOW_HANDOFF)/$(FLOW_DESIGN)_*.lib views/
 
 # Stall net slack and buffer depth from routed timing at SS and FF
+STALL_FINAL ?= $(FLOW_FINAL)
+OWN_OUT ?= build
+
 stall-report: final
-	@mkdir -p build/stall
+	@mkdir -p $(OWN_OUT)/stall
 	@for corner in SS FF; do \
-	    STALL_CORNER=$$corner STALL_DEF=$(FINAL_DEF) STALL_SPEF=$(FLOW_FINAL)/$(FLOW_DESIGN)_$$corner.spef \
+	    STALL_CORNER=$$corner STALL_DEF=$(STALL_FINAL)/$(FLOW_DESIGN).def \
+	    STALL_SPEF=$(STALL_FINAL)/$(FLOW_DESIGN)_$$corner.spef \
 	    STALL_SDC=constraints/gannet_cfr_func.sdc openroad -exit -no_splash scripts/stall_report.tcl \
-	        > build/stall/$$corner.log 2>&1 || { tail -5 build/stall/$$corner.log; exit 1; }; \
-	    grep '^STALL' build/stall/$$corner.log || { echo "stall report: no figures at $$corner"; exit 1; }; \
+	        > $(OWN_OUT)/stall/$$corner.log 2>&1 || { tail -5 $(OWN_OUT)/stall/$$corner.log; exit 1; }; \
+	    grep '^STALL' $(OWN_OUT)/stall/$$corner.log || { echo "stall report: no figures at $$corner"; exit 1; }; \
 	done
 
 clean:
@@ -103,10 +119,10 @@ runs/placed.png: $(FLOW_BUILD)/6_detail_place.odb scripts/layout_image.tcl
 LAYOUT_DEF ?= $(FLOW_BUILD)/6_detail_place.def
 
 scan-shift: $(LAYOUT_DEF)
-	$(PYTHON) scripts/scan_shift.py --def $(LAYOUT_DEF) --sim "$(SIM_RUN)" --out build/scan_shift
+	$(PYTHON) scripts/scan_shift.py --def $(LAYOUT_DEF) --sim "$(SIM_RUN)" --out $(OWN_OUT)/scan_shift
 
 xcheck: $(LAYOUT_DEF)
-	$(PYTHON) scripts/xcheck.py --def $(LAYOUT_DEF) --sim "$(SIM_RUN)" --out build/xcheck
+	$(PYTHON) scripts/xcheck.py --def $(LAYOUT_DEF) --sim "$(SIM_RUN)" --out $(OWN_OUT)/xcheck
 
 xcheck-rtl:
 	$(PYTHON) scripts/xcheck.py --rtl --sim "$(SIM_RUN)" --out build/xcheck-rtl

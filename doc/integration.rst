@@ -7,7 +7,9 @@ north edge and the 32x46 peak list at the centre. This note gives what you
 need to place, power, clock, time and test it in the chip. The function and
 the registers are given in the specification and the interface
 specification. Every measured figure here comes from the routed layout of run
-r11 (commit ae4961d), which passed the whole sign-off.
+r11 (commit ae4961d), which passed the whole sign-off, except those of the
+shift-mode timing models and the model check, which come from run r15 on the
+release 1.0 layout.
 
 Modes
 -----
@@ -33,8 +35,9 @@ The block has two modes, set by two static inputs on the south edge.
      - Both clocks at 100 MHz or slower. Every register shifts along its
        scan chain, every clock gate is open and both resets are held inactive.
 
-Both inputs are constants in the constraints of both modes, so their own
-timing is not checked. Change them only while both clocks are stopped. To
+Both inputs are constants in the constraints of both modes, so the sign-off
+does not time them. The shift-mode timing models give their setup and hold
+for the chip's own checks. Change them only while both clocks are stopped. To
 enter ``func``, hold both at 0 and apply the reset sequence below. To enter
 ``shift``, stop the clocks, set both to 1 and clock the chains.
 
@@ -44,7 +47,10 @@ Hand-off views
 ``make final handoff`` builds every view from the repository and the installed
 tools. The views land in ``build/gannet_cfr/handoff``, except the layout. The
 abstract and the three timing models are also committed in ``views/``, and
-the sign-off fails when they differ from the ones just built.
+the sign-off fails when they differ from the ones just built. ``make
+handoff-shift`` then adds the timing models of ``shift`` in
+``build/gannet_cfr/handoff/shift``. They are not in ``views/``, and the
+sign-off does not compare them.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +84,13 @@ the sign-off fails when they differ from the ones just built.
    * - ``gannet_cfr_model.sdc``
      - The ``func`` constraints without port drivers, from which the timing
        models were made
+     - none
+   * - ``shift/gannet_cfr_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models of ``shift``, written like those of ``func``
+     - every arc and check whose path passes an SRAM pin
+   * - ``shift/gannet_cfr_model.sdc``
+     - The ``shift`` constraints without port drivers and with ``scan_en``
+       and ``test_mode`` left free, from which the shift models were made
      - none
    * - ``build/gannet_cfr/final/gannet_cfr.gds``
      - Layout, streamed with the platform's layer map and the standard cells
@@ -254,14 +267,15 @@ clock tree, so time the model with propagated clocks. With an ideal clock at
 the pin, a timer takes the tree's share off every arc, and clock to output
 then reads about 209 ps short at SS. The setup and hold arcs include the
 block's 5% on-chip variation. Clock to output and the clock tree paths are
-nominal, so your own derates apply to them as to any cell. The models hold
-``func`` only.
+nominal, so your own derates apply to them as to any cell. The models in the
+hand-off folder hold ``func``, and those in ``shift/`` hold ``shift``.
 
 The figures below come from the routed block of run r11 with the parasitics of
 the corner. Each input was timed from a 0 ps slew and each output into 8 fF,
-the conditions at which the models agree with the block to within 0.5 ps. A
-negative setup time means the data may arrive after the clock edge at the pin.
-None of these paths passes an SRAM pin.
+the conditions at which the models were written. There the models agree with
+the block within 0.5 ps, and over the whole range that a chip can present
+within 4.3 ps (Model check below). A negative setup time means the data may
+arrive after the clock edge at the pin. None of these paths passes an SRAM pin.
 
 .. list-table:: Input setup and hold against the clock pin, r11 (ps)
    :header-rows: 1
@@ -366,6 +380,250 @@ although both pins are asynchronous and are bounded in the block only by a
 maximum delay. Do not time the resets against a clock from the models. The
 models also leave out the block's exceptions with ``-through`` or ``-to``,
 which can make them tighter than the block.
+
+Timing models of the shift mode
+-------------------------------
+
+The models in ``handoff/shift/`` stand for the block in ``shift``, with both
+clocks at 100 MHz. Read the corner's model in the chip's shift-mode analysis
+in place of the functional one, and time it with propagated clocks as above.
+Their libraries are ``gannet_cfr_shift_SS``, ``gannet_cfr_shift_TT`` and
+``gannet_cfr_shift_FF``, each holding the cell ``gannet_cfr``, so a timer with
+several modes can read one model for each mode. Each corner is written in a
+session of its own, like the functional models, and the checks carry the
+block's 5% on-chip variation.
+
+The models are made from ``shift/gannet_cfr_model.sdc``, which is the
+hand-off's ``gannet_cfr_shift.sdc`` without port drivers and without the case
+analysis on ``scan_en`` and ``test_mode``. A port held by case analysis gets no
+arc, so these two are left free to give their setup and hold against both
+clocks. ``scan_en`` reaches the select pins of the scan flops and the test
+enables of the clock gates, and ``test_mode`` reaches every register through
+the reset synchronisers' outputs. If your shift analysis holds both at 1, as
+the block's own constraints do, their arcs drop out and the others stay.
+
+.. list-table:: Arcs of the shift models
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Clock
+     - Arcs
+   * - ``scan_in[0]`` to ``scan_in[6]``
+     - ``clk``
+     - setup and hold
+   * - ``scan_in[7]``
+     - ``pclk``
+     - setup and hold
+   * - ``scan_out[0]`` to ``scan_out[6]``
+     - ``clk``
+     - clock to output
+   * - ``scan_out[7]``
+     - ``pclk``
+     - clock to output
+   * - ``scan_en``, ``test_mode``
+     - ``clk`` and ``pclk``
+     - setup and hold
+   * - every other port
+     - as in ``func``
+     - as in ``func``
+
+Because ``scan_en`` and ``test_mode`` are free while the models are written,
+the other ports' arcs also cover paths that open only when one of them
+changes, and they can be more pessimistic than ``shift`` itself. At SS in r15,
+a model written with both held at 1 gave the same scan port arcs, but a hold
+of ``m_axis_tready`` 5.9 ps smaller, one of ``psel`` 4.6 ps smaller and a
+minimum ``pclk`` period of 809.3 ps instead of 845.8 ps. The arcs of
+``scan_en`` and ``test_mode`` do not make capture a timed mode (Test below).
+
+The figures below come from the routed block of run r15 with the parasitics of
+the corner, each input timed from a 0 ps slew and each output into 8 fF. Setup
+and hold are the larger of the rising and falling input. None of these paths
+passes an SRAM pin.
+
+.. list-table:: Scan inputs against the clock pin in shift, r15 (ps)
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Input
+     - Clock
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``scan_in[0]``
+     - ``clk``
+     - −56.7
+     - 124.8
+     - −45.2
+     - 85.4
+   * - ``scan_in[6]``
+     - ``clk``
+     - −62.8
+     - 127.3
+     - −48.1
+     - 86.6
+   * - ``scan_in[7]``
+     - ``pclk``
+     - 15.7
+     - 37.5
+     - −2.6
+     - 34.2
+   * - ``scan_en``
+     - ``clk``
+     - 418.3
+     - 155.5
+     - 233.6
+     - 97.7
+   * - ``scan_en``
+     - ``pclk``
+     - 362.1
+     - 25.0
+     - 230.9
+     - 11.7
+   * - ``test_mode``
+     - ``clk``
+     - 418.1
+     - 60.2
+     - 232.7
+     - 41.9
+   * - ``test_mode``
+     - ``pclk``
+     - 461.9
+     - 14.0
+     - 242.2
+     - 13.2
+
+.. list-table:: Scan outputs, clock to output, earliest to latest, r15 (ps)
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Output
+     - Clock
+     - SS
+     - FF
+   * - ``scan_out[0]``
+     - ``clk``
+     - 354.1 to 373.1
+     - 203.5 to 211.2
+   * - ``scan_out[6]``
+     - ``clk``
+     - 398.7 to 420.9
+     - 225.0 to 233.8
+   * - ``scan_out[7]``
+     - ``pclk``
+     - 296.7 to 310.4
+     - 166.2 to 170.4
+
+Model check
+-----------
+
+``make check-models`` times every hand-off timing model against the routed
+block it stands for, in both modes at SS, TT and FF, with
+``scripts/check_models.py``. For each mode and corner it runs the open timer
+on the block, from the final netlist, the corner's parasitics and kit views
+and the model constraints, and on a wrapper that holds the model as one cell.
+Each checked port is timed from the edge of its clock at the pin, and each
+arc is stated as the model states it. A difference of more than 2 ps or 2% of
+the block's figure, whichever is larger, fails, and so does a missing arc, an
+unread line, a session that stops or one that runs past its time limit.
+
+Each arc is compared at three input slews and three loads, which span what a
+chip can present within the limits of the sign-off and the kit's tables. The
+clock pins take the same three kinds of slew as the data inputs, each at its
+own value. Every setup and hold is compared at the nine pairs of clock slew
+and data slew, every clock to output at the nine pairs of clock slew and load,
+and the insertion delay at the three clock slews.
+
+.. list-table:: Points of the model check
+   :header-rows: 1
+   :widths: 8 32 30 30
+
+   * - Point
+     - Input slew
+     - Output load
+     - Reason
+   * - 0
+     - 0 ps
+     - one input of ``BUFx4_ASAP7_75t_L``, 0.53 fF at SS, 0.55 fF at TT and
+       0.60 fF at FF
+     - The ideal edge at which the models are written, and the smallest load
+       that a connected output can see
+   * - 1
+     - the output slew of ``BUFx4_ASAP7_75t_L`` from a 0 ps edge into the
+       pin, as the timer gives it from the model's pin capacitance. At SS
+       12.8 to 28.8 ps at the data inputs, 44.7 ps at ``clk`` and 14.5 ps at
+       ``pclk``, at FF 6.4 to 14.4 ps, 22.1 ps and 7.4 ps.
+     - 8 fF
+     - The driver and load that the limits of the sign-off give every port
+   * - 2
+     - the pin's ``max_transition`` in the model, 297.1 to 319.9 ps
+     - the load at which the output's slew in the model reaches its 320 ps
+       ``max_transition``, 51.5 to 51.7 fF at SS and 79.2 to 79.5 fF at TT.
+       At FF the slew stays below it up to the pin's ``max_capacitance`` of
+       92.16 fF, which is taken instead.
+     - The largest slew and load that a chip can present without breaking
+       the model's limits, which follow the kit's 320 ps
+       ``default_max_transition``
+
+The slew of point 1 is the larger of the rising and falling one. The check
+names a pair of points with the clock slew first, so 2,0 is the largest clock
+slew with a 0 ps data slew or the smallest load.
+
+.. list-table:: Model check on the release 1.0 layout, r15
+   :header-rows: 1
+   :widths: 12 12 16 30 30
+
+   * - Mode
+     - Corner
+     - Comparisons
+     - Largest difference (model less block)
+     - Largest share of the bound
+   * - ``func``
+     - SS
+     - 768
+     - −2.55 ps
+     - 33%
+   * - ``func``
+     - TT
+     - 768
+     - −3.78 ps
+     - 59%
+   * - ``func``
+     - FF
+     - 768
+     - −4.28 ps
+     - 80%
+   * - ``shift``
+     - SS
+     - 732
+     - −2.54 ps
+     - 30%
+   * - ``shift``
+     - TT
+     - 732
+     - −3.75 ps
+     - 58%
+   * - ``shift``
+     - FF
+     - 732
+     - −4.25 ps
+     - 81%
+
+Every setup, hold and insertion delay agrees within 0.5 ps at every point, and
+every clock to output within 0.7 ps at the two smaller loads. The largest
+differences are clock to output at the largest load, where the models read up
+to 4.3 ps less than the block at FF. That is optimistic for a late arc, so
+allow that much on outputs loaded far beyond 8 fF.
+
+To check the models of another layout folder, which holds ``12_final.odb``,
+``final/`` and ``handoff/``, give both folders, for example::
+
+    python3 scripts/check_models.py --handoff build/last_symbol/handoff \
+        --layout build/last_symbol --out build/check_models_last_symbol
+
+The check runs six sessions at a time with one thread each, and took 239 s in
+r15.
 
 Port budgets
 ------------
@@ -476,10 +734,10 @@ test patterns must treat their outputs as unknown.
 Limits of the hand-off
 ----------------------
 
-The timing models cover ``func`` only. Time ``shift`` on the netlist with its
-parasitics and ``gannet_cfr_shift.sdc``. The mode constraints do not apply to
-the timing models, because their port budgets refer to register clock pins
-inside the block, which only the netlist has.
+The functional timing models cover ``func`` and the shift models ``shift``.
+Neither covers capture. The mode constraints do not apply to the timing models,
+because their port budgets refer to register clock pins inside the block,
+which only the netlist has.
 
 The pulse tables and the ``TABLE_CENTER`` registers do not survive scan,
 although they keep their contents through both resets. The registers are on

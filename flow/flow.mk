@@ -89,5 +89,26 @@ $(FLOW_HANDOFF)/$(FLOW_DESIGN).lef: $(FLOW_BUILD)/12_final.odb flow/handoff.tcl 
 	        > $(FLOW_BUILD)/logs/13_handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/13_handoff_$$corner.log; exit 1; }; \
 	done
 
+# Write the shift-mode timing models of a layout folder into handoff/shift, one corner a session, from the
+# folder's hand-off constraints. The folder holds 12_final.odb, final/ and handoff/. Call it once for each folder,
+# with the name of a target that stands for its models.
+define shift_models
+.PHONY: $(2)
+$(2): $(foreach corner,$(FLOW_VIEW_CORNERS),$(1)/handoff/shift/$(FLOW_DESIGN)_$(corner).lib)
+
+$(foreach corner,$(FLOW_VIEW_CORNERS),$(1)/handoff/shift/$(FLOW_DESIGN)_$(corner).lib) &: $(1)/12_final.odb \
+    $(1)/handoff/$(FLOW_DESIGN).lef flow/handoff.tcl $(FLOW_COMMON) $(FLOW_VIEW_HOOK)
+	@rm -rf $(1)/handoff/shift
+	@mkdir -p $(1)/handoff/shift $(1)/logs
+	@echo "Shift-mode timing models in $(1)/handoff/shift"
+	for corner in $(FLOW_VIEW_CORNERS); do \
+	    BUILD_DIR=$(abspath $(1)) VIEW_MODE=shift VIEW_CORNER=$$$$corner VIEW_HOOK=$(abspath $(FLOW_VIEW_HOOK)) \
+	        $(FLOW_PNR) flow/handoff.tcl > $(1)/logs/13_handoff_shift_$$$$corner.log 2>&1 \
+	        || { tail -20 $(1)/logs/13_handoff_shift_$$$$corner.log; exit 1; }; \
+	done
+endef
+
+$(eval $(call shift_models,$(FLOW_BUILD),handoff-shift))
+
 floorplan_check: $(FLOW_BUILD)/6_detail_place.odb
 	python3 flow/check_floorplan.py $(FLOW_BUILD)/6_detail_place.def --chains

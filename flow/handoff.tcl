@@ -60,7 +60,7 @@ proc open_keepout {path} {
     puts "Opened the keep-out $x0 $y0 $x1 $y1 on M1 to M4 in $path"
 }
 
-if {[info exists ::env(VIEW_MODE)]} {
+if {![info exists ::env(VIEW_CORNER)]} {
     set mode $::env(VIEW_MODE)
 
     # Read the final layout at the repair corners, so that each port budget refers to the register nearest the
@@ -121,11 +121,31 @@ if {[info exists ::env(VIEW_MODE)]} {
     }
 } else {
     set corner $::env(VIEW_CORNER)
+    set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+    set model_dir $handoff_dir
+    set library ${design}_$corner
+    if {$mode ne "func"} {
+        set model_dir $handoff_dir/$mode
+        set library ${design}_${mode}_$corner
+        file mkdir $model_dir
+
+        # Time the model from the mode's hand-off constraints without port drivers. Leave the ports that the mode
+        # holds by case analysis free, because a held port gets no setup or hold arc, and the chip times scan_en
+        # and test_mode against both clocks from the model.
+        set source [open $handoff_dir/${design}_$mode.sdc]
+        set lines [split [read $source] \n]
+        close $source
+        set target [open $model_dir/${design}_model.sdc w]
+        puts -nonewline $target [join [lsearch -all -inline -not -regexp $lines \
+            {^set_driving_cell |^set_case_analysis \S+ \[get_ports }] \n]
+        close $target
+        puts "Wrote $model_dir/${design}_model.sdc"
+    }
 
     # Open the routed layout at this corner alone
     open_stage 12_final 0 [list $corner]
     read_spef $final_dir/${design}_$corner.spef
-    read_sdc $handoff_dir/${design}_model.sdc
+    read_sdc $model_dir/${design}_model.sdc
 
     # Apply the router's own timer settings, which stand with the tools, so that the model is timed as sign-off
     # times the block
@@ -134,13 +154,13 @@ if {[info exists ::env(VIEW_MODE)]} {
     }
 
     # Write the timing model of this corner
-    set model $handoff_dir/${design}_$corner.lib
-    write_timing_model -library_name ${design}_$corner -cell_name $design $model
+    set model $model_dir/${design}_$corner.lib
+    write_timing_model -library_name $library -cell_name $design $model
     mark_generated $model /* */
     puts "Wrote $model"
 
-    # Write the abstract, netlist and parasitics once, with the first corner
-    if {$corner eq [lindex $view_corners 0]} {
+    # Write the abstract, netlist and parasitics once, with the first functional corner
+    if {$mode eq "func" && $corner eq [lindex $view_corners 0]} {
         write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
         mark_generated $handoff_dir/$design.lef #
         open_keepout $handoff_dir/$design.lef
