@@ -74,9 +74,12 @@ figures belong to one symbol when both reads are equal. The model keeps the
 register as well, and ``tests/cases/range`` now expects a write to 0x038 to be
 ignored with OKAY and a read to return 0 before any symbol.
 
-The testbench computes the expected value itself, so the other cases are
-unchanged. It keeps every ``ITERATIONS`` and ``SCHEDULE`` write that it has
-made since ``rst_n``, with the beat from which the write applies, and from
+The testbench computes the expected value itself, so no other case holds
+expected values of the register. Two cases were changed to reach more of it.
+``saturation`` numbers its symbols 114 and 115, and ``reset_core_a`` processes
+sym 1 on table 3 (see `Mutants of the release 1.1 change`_). The testbench
+keeps every ``ITERATIONS`` and ``SCHEDULE`` write that it has made since
+``rst_n``, with the beat from which the write applies, and from
 these it decides for each complete symbol whether it is processed and with
 which table. A symbol with the bypass bit, with ``ITERATIONS`` of 0 or with a
 ``sym_num`` of 140 or more is released unprocessed and changes neither the
@@ -115,6 +118,9 @@ reads, so a figure read across the update is whole, either old or new.
        symbol 6, after which the register keeps naming symbol 5.
    * - ``+case=collisions``
      - Eight symbols on table 2.
+   * - ``+case=saturation``
+     - Symbols 114 and 115 on table 1, the only processed numbers with bits 5
+       and 6 set.
    * - ``+case=bypass``
      - A bypassed first symbol, which leaves ``VALID`` clear, ``ITERATIONS``
        of 0, and bypassed and processed symbols in turn.
@@ -122,11 +128,12 @@ reads, so a figure read across the update is whole, either old or new.
      - A complete symbol with ``sym_num`` 200 and cut symbols, none of which
        updates it.
    * - ``+case=reset_core_a +reset=core +case2=reset_core_b``
-     - A figure read in mid-traffic just before ``rst_n``, a read of
-       ``LAST_SYMBOL`` in the first ``pclk`` cycle after the reset, which must
-       end with ``pslverr``, the reset value once transfers are served again,
-       and a first symbol after the reset that is not processed and leaves
-       ``VALID`` clear.
+     - Sym 1 on table 3, the only processed symbol with both table bits
+       set, which a figure read in mid-traffic just before ``rst_n`` still
+       names. Then a read of ``LAST_SYMBOL`` in the first ``pclk`` cycle after
+       the reset, which must end with ``pslverr``, the reset value once
+       transfers are served again, and a first symbol after the reset that is
+       not processed and leaves ``VALID`` clear.
    * - ``+case=refill_gaps +gap=0 +race``
      - Reads through the ends of twelve processed symbols and one bypassed
        one. While each symbol is processed, the bench also rewrites its
@@ -137,8 +144,6 @@ reads, so a figure read across the update is whole, either old or new.
 
 The reads straddle each update, but the bench cannot see from the pins
 whether a read was taken in the update cycle itself, and no run forces that.
-No processed symbol uses table 3, so ``LAST_SYMBOL`` is never seen with both
-table bits set.
 
 The bench takes its cases from ``tests/cases`` beside its own source file, so
 the copy that ``make eco-src`` builds in ``build/last_symbol/src`` reads its
@@ -154,6 +159,178 @@ simulator command that ``tools/sim.mk`` sets as ``SIM_RUN``.
 The runs are taken from ``tb/runs.txt`` beside the design description. On the
 RTL of release 1.0, where 0x038 is unmapped, every run of this bench fails at
 its first read of ``LAST_SYMBOL``.
+
+Mutants of the release 1.1 change
+---------------------------------
+
+The sign-off's mutants check draws its mutants over the whole RTL, so it need
+not reach the few lines that release 1.1 adds. ``make eco-mutants`` mutates
+exactly the RTL lines that ``eco/last_symbol/rtl.patch`` adds, each in a fresh
+copy of ``build/last_symbol/src``, and runs the release 1.1 bench on each
+mutant in the order of ``tb/runs.txt`` until a run fails. A mutant is caught
+when a run fails or hangs for 120 s. Before the mutants, every run must pass
+on the unmutated copy. The results go to ``build/last_symbol/mutants``:
+``mutants.csv`` gives each mutant's line, change, verdict and first failing
+run, ``summary.txt`` the counts and survivors, and ``diffs/`` and ``runs/``
+the change and logs of each mutant. The target fails when the unmutated bench
+fails, when a mutant can't be built, or when a mutant survives that
+``eco/mutate_patch_accepted.toml`` does not list with a reason.
+
+The mutants are derived from the form of each added line. Declarations, port
+connections and comments carry none, because a connected signal is mutated
+where it is loaded or read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Kind
+     - Mutants
+     - Change
+   * - register bit
+     - 33
+     - Each bit of ``last_number``, ``last_table`` and ``last_valid`` stuck
+       at 0, stuck at 1 or inverted in every assignment, reset included
+   * - lost reset
+     - 3
+     - Reset assignment of each register removed
+   * - reset value
+     - 11
+     - Each bit of each reset value inverted
+   * - update value
+     - 1
+     - The constant that sets ``VALID`` inverted
+   * - update guard
+     - 17
+     - Each condition over the new registers (``rst``, ``start``,
+       ``active``, ``finish && processed``) inverted, stuck at 1 or stuck at
+       0, each term of ``finish && processed`` inverted or dropped, and
+       ``&&`` turned into ``||``
+   * - read value
+     - 33
+     - Each reserved bit of the read value set, each field stuck at 0 or at
+       all ones, each multi-bit field reversed, and each pair of neighbouring
+       operands swapped
+   * - decode
+     - 18
+     - ``ADDR_LAST_SYMBOL`` one word up or down, each of its other bits
+       inverted, and the case item removed
+
+For the guard mutants the three new registers are moved into an
+``always_ff`` block of their own under the same conditions, so that a
+condition changes for them alone. That copy without a mutant must also pass
+every run.
+
+The figures below come from two runs of ``make eco-mutants`` on commit
+6d3f06a with the present ``eco/last_symbol/model.patch``, which renumbers the
+symbols of ``+case=saturation`` and processes sym 1 of ``reset_core_a`` on
+table 3. The 116 mutants took 35 s and 36 s, with four mutants side by side at
+two simulator threads each. Most were caught by the first run,
+``+case=workload +gap=39 +figures`` (98), and the rest by ``+case=framing``
+(6), ``+case=collisions`` (6), ``+case=saturation`` (3) and ``+case=bypass``
+(1). The target passes with the two accepted survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 14 14
+
+   * - Kind
+     - Mutants
+     - Caught
+     - Accepted
+     - Survived
+   * - register bit
+     - 33
+     - 33
+     - 0
+     - 0
+   * - lost reset
+     - 3
+     - 3
+     - 0
+     - 0
+   * - reset value
+     - 11
+     - 11
+     - 0
+     - 0
+   * - update value
+     - 1
+     - 1
+     - 0
+     - 0
+   * - update guard
+     - 17
+     - 15
+     - 2
+     - 0
+   * - read value
+     - 33
+     - 33
+     - 0
+     - 0
+   * - decode
+     - 18
+     - 18
+     - 0
+     - 0
+   * - total
+     - 116
+     - 114
+     - 2
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Survivor
+     - Verdict
+     - Reason
+   * - guard ``start`` stuck at 0
+     - accepted
+     - The egress raises ``start`` only after it has counted the previous
+       symbol's ``done``, two cycles after ``finish``, when the engine is
+       idle. ``start`` and ``active`` are never high together (the engine
+       asserts this in every run), so the new registers load in the same
+       cycles.
+   * - guard ``active`` stuck at 1
+     - accepted
+     - ``finish`` is ``state == FINISH`` and ``active`` is ``state != IDLE``,
+       so ``finish`` implies ``active`` and no load changes.
+
+The two accepted survivors rest on these arguments from the RTL, not on a
+proof.
+
+With the vectors committed at 6d3f06a, ``last_number[5]`` and
+``last_number[6]`` stuck at 0 survived, because no processed symbol of the
+twelve runs had a ``sym_num`` with bit 5 or 6 set (the processed numbers were
+0 to 17, 20 to 27, 30, 31 and 128). ``+case=saturation`` now numbers its two
+symbols 114 and 115 in place of 30 and 31, still on table 1. Both numbers are
+below 140 and leave the same remainder modulo 7 as before, so the prefixes and
+the expected egress are unchanged, and the run catches both mutants.
+
+The campaign runs in the four-state simulator, where the three lost-reset
+mutants are caught at the first read after power-up, which returns an unknown
+value. With every register starting at 0 they can only be caught by the
+``rst_n`` of ``+case=reset_core_a +reset=core +case2=reset_core_b``. Every
+symbol processed before that reset used table 0, so a ``last_table`` without
+reset went unseen. Sym 1 of ``reset_core_a`` is now processed on table 3, and
+the figure read just before ``rst_n`` names it (0x00010301), because sym 2 is
+still in processing at the reset. In a two-state run of the three lost-reset
+mutants, in which the unmutated copy first passed all twelve runs, that run
+caught each of them, because ``LAST_SYMBOL`` read 0x00000001, 0x00000300 or
+0x00010000 in place of 0 once transfers were served after the reset. With the
+vectors of 6d3f06a, that run passed in two-state with ``last_table`` left
+without reset.
+
+The campaign was seen to fail on bad inputs. With the failures of the
+``LAST_SYMBOL`` checks in the bench turned into messages, 34 mutants survived
+without a listed reason. With ``VALID`` expected at bit 17, all twelve runs
+failed on the unmutated copy and no mutant was run. A simulator command that
+refused to build one mutant gave ``not built`` and a failed target, and one
+that stalled another mutant's run was stopped after the timeout and counted
+as a hang.
 
 Probes
 ------
@@ -302,7 +479,10 @@ if the named bench run or own check fails on it.
      - ``make xcheck``
 
 The faults of ``LAST_SYMBOL`` are in ``eco/last_symbol/faults``. Each patch
-applies to ``cfr_engine.sv`` in the copy that ``make eco-src`` builds.
+applies to ``cfr_engine.sv`` in the copy that ``make eco-src`` builds. With the
+present ``model.patch`` each was applied to that copy by hand, its run below
+failed, and the patch was taken out again. The sign-off's ``faults`` check was
+not run on them with these vectors.
 
 .. list-table::
    :header-rows: 1

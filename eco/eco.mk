@@ -27,6 +27,8 @@ ECO_ENV := BUILD_DIR=$(abspath $(ECO_BUILD))
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_HANDOFF := $(ECO_BUILD)/handoff
 
+$(eval $(call shift_models,$(ECO_BUILD),eco-handoff-shift))
+
 .PHONY: eco-synth eco-patch eco-place eco-route eco-final eco-handoff eco
 
 eco-synth: $(ECO_SYNTH)
@@ -114,3 +116,15 @@ own-checks-eco: eco-final
 	$(PYTHON) flow/check_floorplan.py $(ECO_FINAL)/$(FLOW_DESIGN).def --chains
 	$(MAKE) scan-shift xcheck LAYOUT_DEF=$(ECO_FINAL)/$(FLOW_DESIGN).def OWN_OUT=$(ECO_BUILD)/own
 	$(MAKE) stall-report STALL_FINAL=$(ECO_FINAL) OWN_OUT=$(ECO_BUILD)/own
+	$(MAKE) check-models-eco
+
+# Mutants of the lines that the RTL patch adds, each run through the patched bench until its first failing run.
+# Every mutant builds in a simulator cache of its own, which is removed with its copy.
+ECO_MUTANTS := $(ECO_BUILD)/mutants
+
+.PHONY: eco-mutants
+
+eco-mutants: SIM_CACHE = {cache}
+eco-mutants: $(ECO_SRC)/design.json eco/mutate_patch.py eco/mutate_patch_accepted.toml
+	$(PYTHON) eco/mutate_patch.py --patch eco/$(ECO_NAME)/rtl.patch --src $(ECO_SRC) --sim "$(SIM_RUN)" \
+	    --out $(ECO_MUTANTS) --parallel 4

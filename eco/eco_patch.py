@@ -120,6 +120,7 @@ class Patch:
         self.mapped = {}
         self.new_flops = {}
         self.reconnect = []
+        self.switch_gates = {}
         self.index = self._index()
 
     def _index(self):
@@ -225,9 +226,14 @@ class Patch:
         return seen
 
     def add_gate(self, master, pins):
+        """Output of a switch gate, shared where an equal gate exists already"""
+        key = (master, tuple(sorted(pins.items())))
+        if key in self.switch_gates:
+            return self.switch_gates[key]
         name = f"eco_fix_{len(self.cells)}"
         output = self.new_net()
         self.cells[name] = {"master": master, "pins": dict(pins, Y=output), "from": name}
+        self.switch_gates[key] = output
         return output
 
     def polarity(self, value, net):

@@ -17,6 +17,10 @@ built = "build/last_symbol/handoff/gannet_cfr.lef"
 committed = "views/1.1/gannet_cfr_*.lib"
 built = "build/last_symbol/handoff/gannet_cfr_*.lib"
 
+[[rebuilt]]
+committed = "views/1.1/shift/gannet_cfr_*.lib"
+built = "build/last_symbol/handoff/shift/gannet_cfr_*.lib"
+
 # The frozen table is generated from the patch, so it must equal what the patch gives
 [[rebuilt]]
 committed = "signoff/gannet_cfr_last_symbol.frozen.toml"
