@@ -283,6 +283,41 @@ change to the architecture is reviewed the same way.
        The table gives one row of eight macros.
      - Sign-off's placement, grid and IR checks (r11)
      - closed
+   * - R23
+     - The chip times its scan chains in ``shift`` through the block, but the
+       hand-off of release 1.0 had timing models of ``func`` only, so the
+       chip's shift analysis had no arcs for ``scan_in``, ``scan_out``,
+       ``scan_en`` or ``test_mode``.
+     - serious
+     - ``make handoff-shift`` writes a ``shift`` model for each corner, one
+       session a corner, with ``scan_en`` and ``test_mode`` left free so that
+       they get arcs. Release 1.1 commits them in ``views/1.1/shift``.
+     - Model check of both modes (r15 on the release 1.0 layout, r17 on the
+       release 1.1 layout), and ``[[rebuilt]]`` of the 1.1 shift models in
+       the release 1.1 sign-off
+     - closed
+   * - R24
+     - The model check compared each arc at one point of its table (0 slew,
+       8 fF), so an error elsewhere in a table, at the slews and loads that
+       the chip presents, went unseen.
+     - minor
+     - Each arc is compared at three clock slews, three data slews and three
+       loads that span the chip's range, the port driver's slew and 8 fF
+       among them, with the same bound.
+     - Model check, 4,500 comparisons a layout; a model with one value
+       raised 10% at an off-centre point fails it and passed the check of
+       r12 (r15)
+     - closed
+   * - R25
+     - The shift-mode constraints budget ``scan_in[7]`` and ``scan_out[7]``
+       against ``clk``, although chain 7 holds ``pclk`` flops.
+     - minor
+     - None yet. The constraints are those of release 1.0, which the
+       functional ECO of release 1.1 keeps unchanged. The shift models time
+       each port against the clock of the flops it reaches, so they are not
+       affected.
+     - Found by reading the constraints while writing the shift models (r15)
+     - open
 
 The floorplan of R17 was reviewed again in the same way, with only the
 requirements and the revised specification, and R18 to R22 came from that

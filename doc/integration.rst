@@ -9,7 +9,32 @@ the registers are given in the specification and the interface
 specification. Every measured figure here comes from the routed layout of run
 r11 (commit ae4961d), which passed the whole sign-off, except those of the
 shift-mode timing models and the model check, which come from run r15 on the
-release 1.0 layout.
+release 1.0 layout, and those of release 1.1 below, which come from run r16.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed layout with a functional ECO that adds the
+``LAST_SYMBOL`` register at 0x038 (interface specification, Registers and
+Symbol statistics). For the chip, the changes are these:
+
+- The abstract is unchanged. ``views/1.1/gannet_cfr.lef`` equals
+  ``views/gannet_cfr.lef`` byte for byte, so no pin, obstruction or supply
+  pin moved, and a floorplan made for release 1.0 holds.
+- The timing models are new: ``views/1.1/gannet_cfr_SS.lib``, ``_TT.lib`` and
+  ``_FF.lib`` for ``func`` and ``views/1.1/shift/`` for ``shift``. The ECO
+  touched no path to or from a port. The clock insertion delay of ``clk`` to
+  the registers at SS and a 0 ps slew is 186.3 to 210.5 ps, against 186.3 to
+  208.9 ps in release 1.0, because the new registers load leaf nets of the
+  status clock gate. Use the 1.1 models with the 1.1 layout.
+- Chain 6 holds 931 flops instead of 920, because the eleven new registers
+  joined it next to the engine's statistics registers. It now has an odd
+  number of flops, so ``scan_out[6]`` gives the complement of ``scan_in[6]``
+  931 cycles later. Chains 0 to 5 and 7 are unchanged. Regenerate the test
+  patterns for chain 6.
+- Power, IR drop and the cell count change by less than the rounding of the
+  figures in this note (run r16).
+
 
 Modes
 -----
@@ -700,31 +725,40 @@ The scan chains are stitched by location after placement. Each chain has its
 own ``scan_in`` and ``scan_out`` bit on the south edge and holds the flops of
 one clock.
 
-.. list-table:: Scan chains, r11
+.. list-table:: Scan chains, release 1.0 (r11) and release 1.1 (r16)
    :header-rows: 1
-   :widths: 20 16 20 44
+   :widths: 16 14 22 22 26
 
    * - Chain
      - Clock
-     - Flops
-     - Shift cycles to load or unload
-   * - 0 to 6
+     - Flops, 1.0
+     - Flops, 1.1
+     - ``scan_out`` after as many cycles as flops
+   * - 0 to 5
      - ``clk``
      - 920 each
+     - 920 each
+     - ``scan_in``
+   * - 6
+     - ``clk``
      - 920
+     - 931
+     - ``scan_in`` in 1.0, its complement in 1.1
    * - 7
      - ``pclk``
      - 94
      - 94
+     - ``scan_in``
 
-The chains hold all 6,534 flops of the block, and no chain ends on the first
-stage of a synchroniser. Every scan flop has only an inverted output (SDFH
-cells have QN alone), so the chain inverts at each flop, and there is no other
-inversion on the chains. Each chain has an even number of flops, so
-``scan_out`` repeats ``scan_in`` uninverted after as many cycles as the chain
-has flops. The flops at even positions from ``scan_in``, counting the first as
-1, hold the complement of the bit that was shifted in. A shift simulation of
-the r11 netlist through all eight chains matched every bit.
+The chains hold all flops of the block, 6,534 in release 1.0 and 6,545 in
+release 1.1, and no chain ends on the first stage of a synchroniser. Every scan
+flop has only an inverted output (SDFH cells have QN alone), so the chain
+inverts at each flop, and there is no other inversion on the chains. A chain
+with an even number of flops repeats ``scan_in`` uninverted at ``scan_out``,
+and one with an odd number gives its complement. The flops at even positions
+from ``scan_in``, counting the first as 1, hold the complement of the bit that
+was shifted in. Shift simulations of the r11 and r16 netlists through all eight
+chains matched every bit.
 
 Only shift is a signed-off test mode. Capture with ``test_mode`` at 1 and
 ``scan_en`` at 0 has no constraints and was not timed, so at-speed capture is

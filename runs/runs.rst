@@ -129,6 +129,26 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 17,118
      - 38,352
+   * - r15
+     - bdc4221
+     - shift models, model check at nine points
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r16
+     - fecc468
+     - release 1.1 ECO, whole sign-off, PASS
+     - 0 (+41.7 slack)
+     - 0
+     - +9.8
+     - 0
+     - 0 router, 0 KLayout
+     - 17,126
+     - 38,415
 
 Records
 -------
@@ -147,4 +167,7 @@ Records
 - ``r12_model_check.rst``: the timing models timed against the routed block at SS, TT and FF.
 - ``r13_closing_signoff.rst``: the outline goal, planted faults, committed views and the worst paths.
 - ``r14_release_1_0.rst``: release 1.0 rebuilt and signed off from a clean clone.
-- ``signoff.csv``: the figures of r11, written by the sign-off command's ``--record`` and unchanged by r13.
+- ``r15_model_check_wide.rst``: shift-mode timing models, and the model check at three slews and three loads.
+- ``r16_last_symbol_eco.rst``: LAST_SYMBOL as a functional ECO on release 1.0's layout, and its sign-off.
+- ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13) and of r16
+  (``gannet_cfr_last_symbol``), written by the sign-off command's ``--record``.

@@ -15,3 +15,19 @@ gannet_cfr,setup_slack_ns,0.041709
 gannet_cfr,synth_cells,33845
 gannet_cfr,timed_endpoints,28315
 gannet_cfr,wire_length_um,360591
+gannet_cfr_last_symbol,bench_latency_cycles,170246
+gannet_cfr_last_symbol,bench_stall_cycles,265
+gannet_cfr_last_symbol,bench_symbol_cycles,68007
+gannet_cfr_last_symbol,cell_area_um2,5822.1
+gannet_cfr_last_symbol,core_area_um2,30537.8
+gannet_cfr_last_symbol,die_area_um2,31492.8
+gannet_cfr_last_symbol,excepted_endpoints,4704
+gannet_cfr_last_symbol,exceptions,16
+gannet_cfr_last_symbol,hold_slack_ns,0.009766
+gannet_cfr_last_symbol,max_delays_ns,10.8138
+gannet_cfr_last_symbol,period_ns,0.813802
+gannet_cfr_last_symbol,power_mw,41.4622
+gannet_cfr_last_symbol,setup_slack_ns,0.041709
+gannet_cfr_last_symbol,synth_cells,33582
+gannet_cfr_last_symbol,timed_endpoints,28359
+gannet_cfr_last_symbol,wire_length_um,361548
