@@ -389,10 +389,15 @@ Own checks on netlists and layouts
    * - ``make stall-report``
      - The stall net's worst setup and hold slack and buffer depth from routed
        timing at SS and FF
-   * - ``make check-models``
-     - 88 port arcs a corner timed from each hand-off timing model and from
-       the routed block with its parasitics, at SS, TT and FF, within 2 ps or
-       2%
+   * - ``make check-models``, ``make check-models-eco``
+     - Every port arc of the ``func`` and ``shift`` timing models, at three
+       clock slews, three data slews and three loads, timed from each model
+       and from the routed block with its parasitics, at SS, TT and FF,
+       within 2 ps or 2% (4,500 comparisons a layout, r15 and r16)
+   * - ``make own-checks``, ``make own-checks-eco``
+     - All of the above on the final layout of release 1.0 and of release
+       1.1, with the targeted mutants of the release 1.1 change
+       (``make eco-mutants``) in the second
    * - ``make equiv``
      - The detailed-placement netlist proved equal to the RTL with
        ``test_mode`` and ``scan_en`` held low

@@ -117,6 +117,7 @@ own-checks-eco: eco-final
 	$(MAKE) scan-shift xcheck LAYOUT_DEF=$(ECO_FINAL)/$(FLOW_DESIGN).def OWN_OUT=$(ECO_BUILD)/own
 	$(MAKE) stall-report STALL_FINAL=$(ECO_FINAL) OWN_OUT=$(ECO_BUILD)/own
 	$(MAKE) check-models-eco
+	$(MAKE) eco-mutants
 
 # Mutants of the lines that the RTL patch adds, each run through the patched bench until its first failing run.
 # Every mutant builds in a simulator cache of its own, which is removed with its copy.

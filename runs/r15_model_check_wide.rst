@@ -131,8 +131,8 @@ and largest differences within 0.02 ps of those above:
 Seen to fail
 ------------
 
-The copies below are in ``/var/cache/gannet/h_models`` (``$S``), and the
-commands ran in the checkout. ``check_models_r12.py`` is the script of r12 as
+The copies below are in a scratch folder outside the checkout (``$S``), and
+the commands ran in the checkout. ``check_models_r12.py`` is the script of r12 as
 committed in b63bd91.
 
 A copy of the SS model had the late rise of ``m_axis_tvalid`` at 297.845 ps
