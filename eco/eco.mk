@@ -35,7 +35,7 @@ eco-synth: $(ECO_SYNTH)
 eco-patch: $(ECO_PATCH)
 eco-place: $(ECO_BUILD)/1_eco_place.odb
 eco-route: $(ECO_BUILD)/11_eco.odb
-eco-final eco: $(ECO_FINAL)/$(FLOW_DESIGN).gds $(ECO_FINAL)/$(FLOW_DESIGN).png
+eco-final eco: $(ECO_FINAL)/$(FLOW_DESIGN).gds $(ECO_FINAL)/$(FLOW_DESIGN).png $(ECO_BUILD)/patch/frozen.toml
 eco-handoff: $(ECO_HANDOFF)/$(FLOW_DESIGN).lef
 
 # Synthesize the patched RTL with the release's script and constraints
@@ -129,3 +129,7 @@ eco-mutants: SIM_CACHE = {cache}
 eco-mutants: $(ECO_SRC)/design.json eco/mutate_patch.py eco/mutate_patch_accepted.toml
 	$(PYTHON) eco/mutate_patch.py --patch eco/$(ECO_NAME)/rtl.patch --src $(ECO_SRC) --sim "$(SIM_RUN)" \
 	    --out $(ECO_MUTANTS) --parallel 4
+
+# Small picture of release 1.1's cells and macros, committed in runs/
+runs/layout_1_1.png: $(ECO_FINAL)/$(FLOW_DESIGN).png
+	convert $(ECO_FINAL)/$(FLOW_DESIGN)_placement.png -resize 400x -colors 48 -strip $@
