@@ -194,7 +194,8 @@ sized for the first, cone-copy patch, with room for 80 repair buffers, and were
 kept after the switch method made the patch smaller.
 
 The release 1.0 configuration passed unchanged on the rebuilt release 1.0
-layout in the same session (31 checks, SIGNOFF PASS). The own checks passed on
+layout before the ECO runs (31 checks, ``lock`` included, SIGNOFF PASS), and
+again in the clean clone of r17. The own checks passed on
 both layouts: floorplan, keep-out, pins, Vt share and chains (chain 6 has 931
 flops), the scan shift through all eight chains with every scan flop on a
 chain, no unknown control output after reset, the stall net (+167.8 ps setup

@@ -149,6 +149,16 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 17,126
      - 38,415
+   * - r17
+     - 0501b87
+     - release 1.1, clean clone, PASS
+     - 0 (+41.7 slack)
+     - 0
+     - +9.8
+     - 0
+     - 0 router, 0 KLayout
+     - 17,126
+     - 38,415
 
 Records
 -------
@@ -169,5 +179,6 @@ Records
 - ``r14_release_1_0.rst``: release 1.0 rebuilt and signed off from a clean clone.
 - ``r15_model_check_wide.rst``: shift-mode timing models, and the model check at three slews and three loads.
 - ``r16_last_symbol_eco.rst``: LAST_SYMBOL as a functional ECO on release 1.0's layout, and its sign-off.
+- ``r17_release_1_1.rst``: releases 1.0 and 1.1 rebuilt and signed off from a clean clone.
 - ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13) and of r16
   (``gannet_cfr_last_symbol``), written by the sign-off command's ``--record``.
