@@ -25,7 +25,7 @@ equal those in ``views/``. The own checks passed:
 .. code-block:: text
 
    floorplan check          0 failed
-   scan shift               9 passed, 0 failed (8 chains, every scan flop on a chain)
+   scan shift               8 passed, 0 failed, chains hold every scan flop
    unknown outputs          4 passed, 0 failed
    STALL corner SS setup_slack_ps 167.7 hold_slack_ps 128.9 buffer_depth 2 loads 17
    STALL corner FF setup_slack_ps 455.9 hold_slack_ps 62.4 buffer_depth 2 loads 17
@@ -66,7 +66,7 @@ own checks passed:
 .. code-block:: text
 
    floorplan check          0 failed, chains hold all 6545 scan flops once
-   scan shift               9 passed, 0 failed (chain 6 with 931 flops)
+   scan shift               8 passed, 0 failed, chain 6 with 931 flops
    unknown outputs          4 passed, 0 failed
    STALL corner SS setup_slack_ps 167.8 hold_slack_ps 128.9 buffer_depth 2 loads 17
    STALL corner FF setup_slack_ps 455.9 hold_slack_ps 62.4 buffer_depth 2 loads 17
