@@ -73,10 +73,10 @@ own checks passed:
    check_models: 4500 passed, 0 failed
    eco-mutants: 116 mutants, 114 caught, 2 accepted, 0 survived
 
-``.ci/run`` on a fresh clone of dd99980, with an empty environment and home
-folder, passed in 5 minutes, the sign-off's lock, design and bench checks on
-the patched sources of release 1.1 included. That commit differs from 0501b87
-only in the make rule of the frozen table and of the release 1.1 picture.
+``.ci/run`` on a fresh clone, with an empty environment and home folder,
+passed in 5 minutes at dd99980 and in 4 minutes 40 seconds at c215043, which
+holds 0501b87 and this record, the sign-off's lock, design and bench checks on
+the patched sources of release 1.1 included.
 
 What failed on the way
 ----------------------
