@@ -9,6 +9,7 @@ include tools/sim.mk
 include flow/flow.mk
 -include tools/equiv.mk
 include eco/eco.mk
+include recovery/recovery.mk
 
 .PHONY: all model-test cases-check bench bench-lanes2 bench-probes lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report check-models views
 
@@ -65,11 +66,13 @@ ci: model-test cases-check bench bench-lanes2 bench-probes lanes3-refused xcheck
 # Whole sign-off of the final layout, then the project's own checks on it
 FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def
 
-# Release 1.0 first, then release 1.1, the ECO on its layout; each sign-off empties only its own folder
-signoff: final handoff handoff-shift eco-final eco-handoff eco-handoff-shift
+# Release 1.0 first, then release 1.1, the ECO on its layout, then release 1.2, the recovery on that; each sign-off
+# empties only its own folder
+signoff: final handoff handoff-shift eco-final eco-handoff eco-handoff-shift lp-final lp-handoff lp-handoff-shift
 	$(SIGNOFF) run $(CONFIG); first=$$?; $(MAKE) own-checks || exit 1; \
 	$(SIGNOFF) run $(ECO_CONFIG); second=$$?; $(MAKE) own-checks-eco || exit 1; \
-	exit $$(( first || second ))
+	$(SIGNOFF) run $(LP_CONFIG); third=$$?; $(MAKE) own-checks-lp || exit 1; \
+	exit $$(( first || second || third ))
 
 own-checks: final
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --chains
@@ -88,6 +91,7 @@ endef
 
 $(eval $(call model_check,check-models,$(FLOW_BUILD),build/check_models))
 $(eval $(call model_check,check-models-eco,$(ECO_BUILD),$(ECO_BUILD)/own/check_models))
+$(eval $(call model_check,check-models-lp,$(LP_BUILD),$(LP_BUILD)/own/check_models))
 
 # Copy the abstract and timing models that the sign-off compares with each build
 views: handoff

@@ -1,9 +1,9 @@
 # Kit timing views
 
-# List the standard cell views of both Vt flavours and the SRAM views at one corner
+# List the standard cell views of the three Vt flavours and the SRAM views at one corner
 proc kit_liberty_files {lib_dir corner} {
     set files {}
-    foreach vt {LVT SLVT} {
+    foreach vt {LVT SLVT RVT} {
         foreach group [list SIMPLE_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                            AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz \
                            SEQ_${vt}_${corner}_nldm_220123.lib] {
@@ -14,7 +14,7 @@ proc kit_liberty_files {lib_dir corner} {
     return $files
 }
 
-# Read the standard cells of both Vt flavours and the SRAM views at one corner
+# Read the standard cells of the three Vt flavours and the SRAM views at one corner
 proc read_kit_liberty {lib_dir corner} {
     foreach file [kit_liberty_files $lib_dir $corner] {
         read_liberty $file

@@ -14,11 +14,11 @@ FLOP = "u_engine.last_valid$_DFFE_PP_"
 
 
 def main():
-    path = layout_fault.built_file(DEF)
+    path = layout_fault.built_file(sys.argv[1] if len(sys.argv) > 1 else DEF)
     text = layout_fault.read(path)
     layout = layout_fault.Connectivity(text)
     if FLOP not in layout.masters:
-        sys.exit("fault: %s is not in %s" % (FLOP, DEF))
+        sys.exit("fault: %s is not in %s" % (FLOP, path))
 
     # Find the chain net ahead of the register and the scan input that follows it
     ahead = layout.net_of.get((FLOP, "SI"))

@@ -1,0 +1,71 @@
+# Gannet-CFR scan shift mode, release 1.2
+
+# Clocks
+set shift_period 10000.0
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name pclk -period $shift_period [get_ports pclk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 10 [get_clocks pclk]
+
+# Test mode
+# Hold the scan configuration for shift: test_mode releases the synchronised resets and scan_en selects the chains.
+set_case_analysis 1 [get_ports test_mode]
+# Shift the chains on every clock edge.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# Derate the SRAMs by 10% because their Liberty has a typical corner only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_32x46}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_32x46}]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_reference [at_mean_arrival clk]
+set pclk_reference [at_mean_arrival pclk]
+set port_budget [expr {0.4 * $shift_period}]
+
+# Core clock ports
+set clk_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid sym_strobe sym_num[*] m_axis_tready scan_in[0] scan_in[1]
+    scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid s_axis_tready scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+    scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_reference -max $port_budget $clk_inputs
+set_input_delay {*}$clk_reference -min 0 $clk_inputs
+set_output_delay {*}$clk_reference -max $port_budget $clk_outputs
+set_output_delay {*}$clk_reference -min 0 $clk_outputs
+
+# APB, and chain 7, whose registers are all on pclk
+set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] scan_in[7]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr scan_out[7]}]
+set_input_delay {*}$pclk_reference -max $port_budget $apb_inputs
+set_input_delay {*}$pclk_reference -min 0 $apb_inputs
+set_output_delay {*}$pclk_reference -max $port_budget $apb_outputs
+set_output_delay {*}$pclk_reference -min 0 $apb_outputs
+
+# Asynchronous resets
+# Bound each reset pin to its synchroniser first stages within one shift period. The pins are asynchronous to both
+# clocks, so they have no hold check.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Hold is meaningless at an asynchronous reset pin, because its synchronisers resolve the edge.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Crossings between clk and pclk
+# Bound the APB request, acknowledge and held data to one shift period. The data is stable for at least two cycles
+# of the receiving clock before the synchronised handshake reads it.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold across the handshake is covered by the synchronisers and the held data.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Bound the acknowledge and read data back to the APB registers likewise.
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [all_registers -clock pclk]
+# Hold across the handshake is covered by the synchronisers and the held data.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
