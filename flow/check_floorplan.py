@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 PLATFORM = Path("/opt/orfs/flow/platforms/asap7/lef")
-LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
         "fakeram_256x128.lef", "fakeram_32x46.lef"]
 WIDE_MACRO = "fakeram_256x128"
 INGRESS = [f"s_axis_tdata[{i}]" for i in range(32)] + ["s_axis_tvalid", "s_axis_tready"]
@@ -145,6 +145,8 @@ def check_floorplan(layout, settings, sizes, lef_pins, low, high):
 
     # Outline and utilisation
     check(abs(width / height - 1.2) < 0.001, f"aspect ratio {width / height:.4f} is 1.2")
+    unknown = sorted({master for master, _, _ in layout["components"].values() if master not in sizes})
+    check(not unknown, f"every cell's master has a size ({len(unknown)} without: {' '.join(unknown[:3])})")
     area = sum(sizes[master][0] * sizes[master][1] for master, _, _ in layout["components"].values()
                if master in sizes and not master.startswith(("FILLER", "DECAP")))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
