@@ -312,12 +312,15 @@ change to the architecture is reviewed the same way.
      - The shift-mode constraints budget ``scan_in[7]`` and ``scan_out[7]``
        against ``clk``, although chain 7 holds ``pclk`` flops.
      - minor
-     - None yet. The constraints are those of release 1.0, which the
-       functional ECO of release 1.1 keeps unchanged. The shift models time
-       each port against the clock of the flops it reaches, so they are not
-       affected.
-     - Found by reading the constraints while writing the shift models (r15)
-     - open
+     - Release 1.2 has shift constraints of its own
+       (``constraints/gannet_cfr_shift_1_2.sdc``) that budget both ports
+       against ``pclk``. Releases 1.0 and 1.1 keep theirs, because the clock
+       tree stage reads them and their databases must rebuild unchanged.
+     - Release 1.2 sign-off, mode ``shift`` at SS: ``scan_in[7]`` to
+       ``u_reset_apb_pclk.stage1/SI`` +5502.0 ps and ``scan_out[7]`` +5443.8
+       ps, both against ``pclk``; the 1.2 shift models carry the two ports'
+       arcs against ``pclk`` (r19)
+     - closed
 
 The floorplan of R17 was reviewed again in the same way, with only the
 requirements and the revised specification, and R18 to R22 came from that

@@ -11,6 +11,89 @@ r11 (commit ae4961d), which passed the whole sign-off, except those of the
 shift-mode timing models and the model check, which come from run r15 on the
 release 1.0 layout, and those of release 1.1 below, which come from run r16.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed layout with lower leakage. Standard cells
+outside the clock trees were swapped to a higher-threshold flavour of the same
+footprint where their slack allowed (SLVT to LVT, LVT or SLVT to RVT), so no
+cell, pin or wire moved and the function is release 1.1's. For the chip, the
+changes are these:
+
+- The abstract is unchanged. ``views/1.2/gannet_cfr.lef`` equals
+  ``views/1.1/gannet_cfr.lef`` byte for byte. The block now holds RVT cells,
+  whose implant layers (RVTN, RVTP) the abstract leaves out, as it can: outside
+  the monitor keep-out M1 to M4 are obstructed, and the keep-out holds no RVT
+  cell.
+- The timing models are new (``views/1.2``, ``views/1.2/shift``). Internal paths
+  are slower, but every arc at a port stays within the port budgets, and
+  setup at SS keeps 13.4 ps of slack inside the block (r19). The clock
+  insertion delay moved by at most 0.3 ps, because no clock buffer or gate
+  was swapped and only the registers' clock pins changed: ``clk`` 186.1 to
+  210.2 ps and ``pclk`` 123.2 to 130.6 ps at SS, rise, 0 ps slew, against
+  186.3 to 210.4 ps and 123.5 to 130.8 ps in release 1.1.
+- The shift-mode constraints now budget ``scan_in[7]`` and ``scan_out[7]``
+  against ``pclk``, the clock of chain 7 (``constraints/gannet_cfr_shift_1_2.sdc``).
+  The shift models of release 1.2 give their arcs against ``pclk``. Release
+  1.0 and 1.1 keep their constraints, in which these two ports are budgeted
+  against ``clk``.
+- Power and leakage are below. Chains, pins and the cell count are unchanged.
+
+.. list-table:: Power of releases 1.1 and 1.2 at TT on the workload (estimates)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - 1.1 (mW)
+     - 1.2 (mW)
+     - Change
+   * - Total
+     - 41.462
+     - 41.048
+     - −1.0%
+   * - Internal
+     - 11.930
+     - 11.627
+     - −2.5%
+   * - Switching
+     - 3.785
+     - 3.731
+     - −1.4%
+   * - Leakage, all
+     - 1.247
+     - 1.190
+     - −4.6%
+   * - Leakage, standard cells
+     - 0.087
+     - 0.029
+     - −66%
+   * - Clock
+     - 2.814
+     - 2.788
+     - −0.9%
+   * - Sequential
+     - 7.053
+     - 6.835
+     - −3.1%
+   * - Combinational
+     - 2.222
+     - 2.052
+     - −7.6%
+   * - Macros
+     - 29.372
+     - 29.372
+     - 0
+   * - Logic, total less macros
+     - 12.090
+     - 11.676
+     - −3.4%
+
+For the chip's thermal budget, the leakage at SS (0.63 V, 100 C) is 0.225 mW
+for the standard cells of release 1.2, against 0.606 mW in release 1.1, from
+the layout flow's timer without the 157 tie cells. The SRAMs add 1.160 mW at
+every corner, from their typical view only, so the block's leakage at SS is
+about 1.39 mW, an estimate.
+
 Release 1.1
 -----------
 

@@ -518,6 +518,36 @@ not run on them with these vectors.
      - updated at the start of processing, ahead of the figures
      - ``+case=refill_gaps +gap=0 +race``
 
+Release 1.2 keeps the seven faults of ``LAST_SYMBOL`` and the register left
+off its chain, now planted in the 1.2 layout, and adds four faults of the
+recovery stage, in ``recovery/faults``. The builds of the first two run the
+stage again on release 1.1's layout as the copy holds it (``make -o``), so
+that the copy does not rebuild releases 1.0 and 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fault
+     - Error
+     - Caught by
+   * - ``recovery_not_applied``
+     - the stage runs with no slack threshold, so no cell is swapped
+     - ``rebuilt``: the timing models differ from ``views/1.2``
+   * - ``setup_guard_dropped``
+     - the setup guard band set to −30 ps
+     - ``slack``: setup at SS missed
+   * - ``clock_buffer_swapped``
+     - one leaf buffer of the ``clk`` tree swapped to RVT in the final DEF
+     - ``frozen``: the clock tree differs from release 1.1's
+   * - ``abstract_keeps_rvt``
+     - the abstract keeps its RVT implant obstructions
+     - ``rebuilt``: the abstract differs from release 1.1's
+
+A fault cannot name the ``goals`` check, so the first fault is caught through
+the views. A layout without swaps would also fail the leakage goals, since
+release 1.1's standard cells leak 0.087 mW against a bound of 0.0436 mW.
+
 Three hazards have no planted fault. The stall term in a table's read enable
 never acts, because tables are read only in apply passes and the stall is
 raised only during scans, so no state can show its loss. A front end that

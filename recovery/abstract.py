@@ -19,17 +19,18 @@ def main():
     if not width_height:
         sys.exit(f"abstract: no SIZE in {path}")
     width, height = width_height.groups()
+    # Without RVT cells the writer gives no such obstruction, and there is nothing to take out
     for layer in LAYERS:
         block = f"    LAYER {layer} ;\n     RECT  0 0 {width} {height} ;\n"
         count = text.count(block)
-        if count != 1:
-            sys.exit(f"abstract: expected one whole-outline obstruction on {layer} in {path}, found {count}")
+        if count > 1:
+            sys.exit(f"abstract: expected at most one whole-outline obstruction on {layer} in {path}, found {count}")
         text = text.replace(block, "")
     if re.search(r"\bRVT[NP]\b", text):
         sys.exit(f"abstract: {path} still names an RVT implant layer")
     with open(path, "w") as handle:
         handle.write(text)
-    print(f"abstract: took the obstructions on {', '.join(LAYERS)} out of {path}")
+    print(f"abstract: no obstruction on {', '.join(LAYERS)} left in {path}")
 
 
 if __name__ == "__main__":

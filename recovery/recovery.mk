@@ -120,3 +120,35 @@ views-1.2: lp-handoff lp-handoff-shift
 	mkdir -p views/1.2/shift
 	cp $(LP_HANDOFF)/$(FLOW_DESIGN).lef $(LP_HANDOFF)/$(FLOW_DESIGN)_*.lib views/1.2/
 	cp $(LP_HANDOFF)/shift/$(FLOW_DESIGN)_*.lib views/1.2/shift/
+
+# Guard bands: the flow's timer against the sign-off timer, endpoint by endpoint, on the routed layouts of releases
+# 1.0 and 1.1 (and 1.2 once built), in each mode at SS for setup and at FF for hold
+LP_TIMERS := $(LP_BUILD)/timers
+LP_TIMER_CHECKS := func_SS_max func_FF_min shift_FF_min
+
+define endpoint_slack
+$(LP_TIMERS)/$(1)_$(2)_$(3)_$(4).tsv: $(5)/12_final.odb recovery/endpoint_slack.tcl recovery/kit.tcl $(6) $(FLOW_VIEW_HOOK)
+	@mkdir -p $(LP_TIMERS)
+	SLACK_HOOK=$(abspath $(FLOW_VIEW_HOOK)) SLACK_CORNER=$(3) SLACK_CHECK=$(4) SLACK_ODB=$(abspath $(5))/12_final.odb \
+	    SLACK_SDC=$(abspath $(6)) SLACK_SPEF=$(abspath $(5))/final/$(FLOW_DESIGN)_$(3).spef SLACK_OUT=$(abspath $$@) \
+	    BUILD_DIR=$(abspath $(5)) $(FLOW_PNR) recovery/endpoint_slack.tcl > $$(@:.tsv=.log) 2>&1 \
+	    || { tail -5 $$(@:.tsv=.log); exit 1; }
+endef
+
+lp_release_dir = $(if $(filter 1_0,$(1)),$(FLOW_BUILD),$(if $(filter 1_1,$(1)),$(ECO_BUILD),$(LP_BUILD)))
+lp_release_config = $(if $(filter 1_0,$(1)),$(CONFIG),$(if $(filter 1_1,$(1)),$(ECO_CONFIG),$(LP_CONFIG)))
+lp_shift_sdc = $(if $(filter 1_2,$(1)),$(LP_SHIFT_SDC),$(FLOW_SHIFT_SDC))
+$(foreach release,1_0 1_1 1_2,$(foreach check,$(LP_TIMER_CHECKS),$(eval $(call endpoint_slack,$(release),$(call lp_words,1,$(check)),$(call lp_words,2,$(check)),$(call lp_words,3,$(check)),$(call lp_release_dir,$(release)),$(if $(findstring shift,$(check)),$(call lp_shift_sdc,$(release)),$(FLOW_SDC))))))
+
+.PHONY: lp-guard-%
+lp-guard-%: $(foreach check,$(LP_TIMER_CHECKS),$(LP_TIMERS)/%_$(check).tsv)
+	$(SIGNOFF) run $(call lp_release_config,$*) --only timing --out $(LP_TIMERS)/signoff_$* > $(LP_TIMERS)/signoff_$*.log
+	for check in $(LP_TIMER_CHECKS); do \
+	    set -- $$(echo $$check | tr _ ' '); \
+	    $(PYTHON) recovery/timer_difference.py --signoff $(LP_TIMERS)/signoff_$*/timing/$$1/$$2/sta.tsv \
+	        --flow $(LP_TIMERS)/$*_$$check.tsv --check $$3 --label "release $* $$1 $$2" || exit 1; \
+	done
+
+# Small picture of release 1.2's cells and macros, committed in runs/
+runs/layout_1_2.png: $(LP_FINAL)/$(FLOW_DESIGN).png
+	convert $(LP_FINAL)/$(FLOW_DESIGN)_placement.png -resize 400x -colors 48 -strip $@

@@ -31,3 +31,21 @@ gannet_cfr_last_symbol,setup_slack_ns,0.041709
 gannet_cfr_last_symbol,synth_cells,33582
 gannet_cfr_last_symbol,timed_endpoints,28359
 gannet_cfr_last_symbol,wire_length_um,361548
+gannet_cfr_low_power,bench_latency_cycles,170246
+gannet_cfr_low_power,bench_stall_cycles,265
+gannet_cfr_low_power,bench_symbol_cycles,68007
+gannet_cfr_low_power,cell_area_um2,5822.1
+gannet_cfr_low_power,cell_leakage_mw,0.0294431
+gannet_cfr_low_power,core_area_um2,30537.8
+gannet_cfr_low_power,die_area_um2,31492.8
+gannet_cfr_low_power,excepted_endpoints,4700
+gannet_cfr_low_power,exceptions,16
+gannet_cfr_low_power,hold_slack_ns,0.009917
+gannet_cfr_low_power,logic_power_mw,11.676
+gannet_cfr_low_power,max_delays_ns,10.8138
+gannet_cfr_low_power,period_ns,0.813802
+gannet_cfr_low_power,power_mw,41.0477
+gannet_cfr_low_power,setup_slack_ns,0.013381
+gannet_cfr_low_power,synth_cells,33582
+gannet_cfr_low_power,timed_endpoints,28359
+gannet_cfr_low_power,wire_length_um,361548

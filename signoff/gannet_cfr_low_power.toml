@@ -176,18 +176,24 @@ command = "make scan-shift LAYOUT_DEF=build/low_power/final/gannet_cfr.def"
 says = "FAIL  chains hold"
 needs = ["build/low_power/final/gannet_cfr.def"]
 
-# Faults of the recovery stage
-# No cell steps, so the leakage stays release 1.1's
+# Faults of the recovery stage. Their builds run the stage on release 1.1's layout as it stands in the copy, and
+# do not remake it.
+# No cell steps, so release 1.2 keeps release 1.1's masters: its timing models then differ from the committed ones.
+# A fault cannot name the goals check, which the leakage goal would fail too.
 [[fault]]
 patch = "recovery/faults/recovery_not_applied.patch"
-build = "make lp-final"
-fails = "goals"
+build = "make -o build/last_symbol/12_final.odb lp-handoff lp-handoff-shift"
+fails = "rebuilt"
+needs = ["build/last_symbol/12_final.odb", "build/last_symbol/final/gannet_cfr_SS.spef",
+         "build/last_symbol/final/gannet_cfr_FF.spef"]
 
 # The guard band below zero, so the swaps miss setup
 [[fault]]
 patch = "recovery/faults/setup_guard_dropped.patch"
-build = "make lp-final"
+build = "make -o build/last_symbol/12_final.odb lp-final"
 fails = "slack"
+needs = ["build/last_symbol/12_final.odb", "build/last_symbol/final/gannet_cfr_SS.spef",
+         "build/last_symbol/final/gannet_cfr_FF.spef"]
 
 # A leaf buffer of the clk tree swapped to RVT
 [[fault]]
@@ -198,5 +204,8 @@ fails = "frozen"
 # The abstract keeps the RVT implant obstructions
 [[fault]]
 patch = "recovery/faults/abstract_keeps_rvt.patch"
-build = "make lp-handoff"
+build = "rm -rf build/low_power/handoff && make -o build/low_power/12_final.odb lp-handoff"
 fails = "rebuilt"
+needs = ["build/low_power/12_final.odb", "build/low_power/final/gannet_cfr.def", "build/low_power/final/gannet_cfr.v",
+         "build/low_power/final/gannet_cfr_SS.spef", "build/low_power/final/gannet_cfr_FF.spef",
+         "build/low_power/final/gannet_cfr_TT.spef"]
