@@ -152,3 +152,10 @@ lp-guard-%: $(foreach check,$(LP_TIMER_CHECKS),$(LP_TIMERS)/%_$(check).tsv)
 # Small picture of release 1.2's cells and macros, committed in runs/
 runs/layout_1_2.png: $(LP_FINAL)/$(FLOW_DESIGN).png
 	convert $(LP_FINAL)/$(FLOW_DESIGN)_placement.png -resize 400x -colors 48 -strip $@
+
+# Vt flavour maps of releases 1.1 and 1.2 side by side (SLVT red, LVT yellow, RVT blue, SRAMs grey)
+runs/vt_1_1_1_2.png: $(ECO_FINAL)/$(FLOW_DESIGN).def $(LP_FINAL)/$(FLOW_DESIGN).def recovery/vt_picture.py
+	$(PYTHON) recovery/vt_picture.py $(ECO_FINAL)/$(FLOW_DESIGN).def $(LP_BUILD)/vt_1_1.png
+	$(PYTHON) recovery/vt_picture.py $(LP_FINAL)/$(FLOW_DESIGN).def $(LP_BUILD)/vt_1_2.png
+	convert $(LP_BUILD)/vt_1_1.png $(LP_BUILD)/vt_1_2.png -bordercolor white -border 4 +append -resize 640x \
+	    -colors 16 -strip $@

@@ -262,8 +262,13 @@ because the RVT inputs load their nets slightly less. Leakage at SS (0.63 V,
      - 7
      - 362
 
+.. image:: vt_1_1_1_2.png
+   :width: 640
+   :alt: Vt flavour of the cells in release 1.1 (left) and release 1.2 (right): LVT yellow, SLVT red, RVT blue, SRAMs grey
+
 The 994 SLVT and 10,076 LVT cells that remain sit on the paths that the swaps
-filled up to the guard band. The stall net keeps +84.5 ps of setup at SS and
+filled up to the guard band, spread over the engine's arithmetic rather than
+in one region (``make runs/vt_1_1_1_2.png``). The stall net keeps +84.5 ps of setup at SS and
 +70.1 ps of hold at FF, against +167.8 and +62.4 ps in release 1.1, with the
 same two buffers. The own checks passed on the 1.2 layout: floorplan and
 chains, scan shift through all eight chains, no unknown control output after
