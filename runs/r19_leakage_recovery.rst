@@ -78,6 +78,12 @@ goals passed:
      - 0
      - 0
 
+On the release 1.2 layout (``make lp-guard-1_2``) the flow's timer read setup
+10.14 ps where the sign-off read 13.38 ps, and it was at most 3.6 ps
+optimistic for setup and 6.8 ps for hold at any endpoint below 150 ps, the
+latter again at SRAM write-data pins, so the guard bands held as measured on
+releases 1.0 and 1.1.
+
 ``frozen`` passed 15 of 15 against release 1.1's final DEF: ports, pins, pin
 order, outline, placement, clock tree and the wires of M1 to M9. Setup at SS
 is +13.4 ps and hold at FF +9.9 ps, against +41.7 and +9.8 ps in release 1.1.
