@@ -30,7 +30,9 @@ back none.
 
 .. code-block:: text
 
-   Steps SL L, threshold 400 ps, pass 0: 0 steps ...
+   Start of func: setup 36.58 ps, hold 10.14 ps, slew violations 0, capacitance violations 0
+   Steps SL L, threshold 400 ps, pass 0: 70 steps, 0 taken back: setup 36.58 ps, hold 10.14 ps
+   Steps SL L, threshold 100 ps, pass 0: 539 steps, 0 taken back: setup 18.35 ps, hold 10.14 ps
    Steps SL L L R, threshold 400 ps, pass 0: 7806 steps, 0 taken back: setup 12.10 ps, hold 10.25 ps
    Steps SL L L R, threshold 50 ps, pass 0: 3693 steps, 1932 taken back: setup 12.11 ps, hold 10.03 ps
    Steps SL L L R, threshold 0 ps, pass 0: 487 steps, 487 taken back: setup 10.15 ps, hold 10.03 ps
