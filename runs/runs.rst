@@ -159,6 +159,36 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 17,126
      - 38,415
+   * - r18
+     - 3913aae
+     - release 1.1, power and slack baseline
+     - 0 (+41.7 slack)
+     - 0
+     - +9.8
+     -
+     -
+     - 17,126
+     - 38,415
+   * - r19
+     - 90447f7
+     - release 1.2, sign-off, faults failed
+     - 0 (+13.4 slack)
+     - 0
+     - +9.9
+     - 0
+     - 0 router, 0 KLayout
+     - 17,126
+     - 38,415
+   * - r20
+     - 15d8f9f
+     - releases 1.0 to 1.2, clean clone
+     - 0 (+13.4 slack)
+     - 0
+     - +9.9
+     - 0
+     - 0 router, 0 KLayout
+     - 17,126
+     - 38,415
 
 Records
 -------
@@ -180,5 +210,9 @@ Records
 - ``r15_model_check_wide.rst``: shift-mode timing models, and the model check at three slews and three loads.
 - ``r16_last_symbol_eco.rst``: LAST_SYMBOL as a functional ECO on release 1.0's layout, and its sign-off.
 - ``r17_release_1_1.rst``: releases 1.0 and 1.1 rebuilt and signed off from a clean clone.
-- ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13) and of r16
-  (``gannet_cfr_last_symbol``), written by the sign-off command's ``--record``.
+- ``r18_power_baseline.rst``: release 1.1's power by part, unit, kind and flavour, its cell slack, and the guard bands.
+- ``r19_leakage_recovery.rst``: the Vt swaps of release 1.2, their power and slack, and what failed on the way.
+- ``r20_release_1_2.rst``: releases 1.0, 1.1 and 1.2 rebuilt and signed off from a clean clone.
+- ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13), of r16
+  (``gannet_cfr_last_symbol``) and of r19 (``gannet_cfr_low_power``), written by the sign-off command's
+  ``--record``.
