@@ -545,8 +545,9 @@ that the copy does not rebuild releases 1.0 and 1.1.
      - ``rebuilt``: the abstract differs from release 1.1's
 
 A fault cannot name the ``goals`` check, so the first fault is caught through
-the views. A layout without swaps would also fail the leakage goals, since
-release 1.1's standard cells leak 0.087 mW against a bound of 0.0436 mW.
+the views. A layout without swaps, built by hand with the same patch, failed
+the three power goals of release 1.2 in a sign-off run limited to power,
+frozen and goals (r19).
 
 Three hazards have no planted fault. The stall term in a table's read enable
 never acts, because tables are read only in apply passes and the stall is

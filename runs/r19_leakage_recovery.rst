@@ -283,6 +283,23 @@ chains, scan shift through all eight chains, no unknown control output after
 reset, stall report, and the model check with 4,500 comparisons, none beyond
 the bound, the largest 4.4 ps at FF.
 
+Goals on a layout without swaps
+-------------------------------
+
+A planted fault cannot name ``goals``, so the goals were shown to fail by
+hand: ``recovery/faults/recovery_not_applied.patch`` applied, the stage built
+into ``build/low_power_none`` (``make LP_BUILD=build/low_power_none``), and the
+configuration, pointed at that layout, run with ``--only power,frozen,goals``
+at fd7790b. The three power goals failed, the others had no figure in
+so short a run, and ``frozen`` refused a final layout equal to its start:
+
+.. code-block:: text
+
+   fail cell_leakage_mw: 0.087159 (at most 0.0436)
+   fail leakage_power_mw: 1.2473 (at most 1.2037)
+   fail logic_power_mw: 12.09 (at most 11.99)
+   error run: frozen.start is the final layout itself
+
 What failed on the way
 ----------------------
 

@@ -79,5 +79,6 @@ What was not checked
   see the RVT implants.
 - The ``rtl`` check rests 926 compare points on random cycles rather than a
   proof, in all three releases.
-- The leakage goals are not among the checks that a planted fault may name,
-  so no fault shows that they fail on a layout without swaps.
+- The goals are not among the checks that a planted fault may name. That
+  they fail on a layout without swaps was shown by hand, outside this run
+  (``runs/r19_leakage_recovery.rst``).
