@@ -300,6 +300,13 @@ so short a run, and ``frozen`` refused a final layout equal to its start:
    fail logic_power_mw: 12.09 (at most 11.99)
    error run: frozen.start is the final layout itself
 
+The stage's own checks were each seen to fail once on a bad input:
+``recovery/abstract.py`` on an abstract that still names an RVT implant
+layer, ``recovery/timer_difference.py`` on a hold table compared as setup
+(six endpoints in one table only), ``recovery/power_report.py`` on a slack
+table cut mid-line, and the floorplan check on a DEF with one master renamed
+to ``INVx1_ASAP7_75t_Q``.
+
 What failed on the way
 ----------------------
 
