@@ -10,6 +10,7 @@ include flow/flow.mk
 -include tools/equiv.mk
 include eco/eco.mk
 include recovery/recovery.mk
+include monitor/monitor.mk
 
 .PHONY: all model-test cases-check bench bench-lanes2 bench-probes lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report check-models views
 
@@ -92,6 +93,7 @@ endef
 $(eval $(call model_check,check-models,$(FLOW_BUILD),build/check_models))
 $(eval $(call model_check,check-models-eco,$(ECO_BUILD),$(ECO_BUILD)/own/check_models))
 $(eval $(call model_check,check-models-lp,$(LP_BUILD),$(LP_BUILD)/own/check_models))
+$(eval $(call model_check,check-models-ma,$(MA_BUILD),$(MA_BUILD)/own/check_models))
 
 # Copy the abstract and timing models that the sign-off compares with each build
 views: handoff

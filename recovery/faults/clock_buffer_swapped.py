@@ -15,12 +15,12 @@ BUFFER = "clkbuf_leaf_0_clk"
 
 
 def main():
-    path = layout_fault.built_file(DEF)
+    path = layout_fault.built_file(sys.argv[1] if len(sys.argv) > 1 else DEF)
     text = layout_fault.read(path)
     pattern = re.compile(r"(- %s )(\w+)_ASAP7_75t_L( )" % re.escape(BUFFER))
     match = pattern.search(text)
     if not match:
-        sys.exit("fault: no LVT cell %s in %s" % (BUFFER, DEF))
+        sys.exit("fault: no LVT cell %s in %s" % (BUFFER, path))
     text = pattern.sub(r"\1\2_ASAP7_75t_R\3", text, count=1)
     layout_fault.log("swapped %s from %s_ASAP7_75t_L to RVT" % (BUFFER, match.group(2)))
     layout_fault.write(path, text)
