@@ -30,6 +30,30 @@ def subtract(rects, hole):
     return kept
 
 
+# Join rectangles that share a side over its whole length
+def merge(rects):
+    rects = sorted(set(rects))
+    joined = True
+    while joined:
+        joined = False
+        for first in rects:
+            for second in rects:
+                if first is second:
+                    continue
+                if first[1] == second[1] and first[3] == second[3] and abs(first[2] - second[0]) < 1e-9:
+                    union = (first[0], first[1], second[2], first[3])
+                elif first[0] == second[0] and first[2] == second[2] and abs(first[3] - second[1]) < 1e-9:
+                    union = (first[0], first[1], first[2], second[3])
+                else:
+                    continue
+                rects = [rect for rect in rects if rect is not first and rect is not second] + [union]
+                joined = True
+                break
+            if joined:
+                break
+    return rects
+
+
 def number(value):
     return f"{round(value, 4):g}"
 
@@ -58,6 +82,17 @@ def main():
     if not landings:
         fail(f"{args.lef} has no supply landing on M5")
 
+    # Keep the supply pins after the signal pins, where release 1.2's abstract has them. The writer puts a pin that
+    # gained shapes first.
+    blocks = []
+    for net in ("VDD", "VSS"):
+        block = re.search(rf"^  PIN {net}\n.*?^  END {net}\n", text, re.M | re.S)
+        blocks.append(block.group(0))
+        text = text.replace(block.group(0), "")
+    if text.count("\n  OBS\n") != 1:
+        fail(f"{args.lef} has no single OBS section")
+    text = text.replace("\n  OBS\n", "\n" + "".join(blocks) + "  OBS\n")
+
     # Replace the whole-outline obstruction on M5
     size = re.search(r"^\s*SIZE ([0-9.]+) BY ([0-9.]+) ;", text, re.M)
     width, height = size.groups()
@@ -68,6 +103,7 @@ def main():
     for lx0, ly0, lx1, ly1 in landings:
         rects = subtract(rects, (lx0 - LANDING_SPACING, ly0 - LANDING_SPACING, lx1 + LANDING_SPACING,
                                  ly1 + LANDING_SPACING))
+    rects = merge(rects)
     rects.sort(key=lambda rect: (rect[1], rect[0]))
     body = "".join(f"     RECT  {' '.join(number(value) for value in rect)} ;\n" for rect in rects)
     text = text.replace(whole, "    LAYER M5 ;\n" + body)

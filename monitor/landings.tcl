@@ -11,6 +11,10 @@ read_def $::env(MONITOR_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
+# Check that every net is connected by its metal alone
+set faults [check_wiring]
+if {$faults} { error "the spliced layout has $faults wiring faults" }
+
 # Keep the corridor blocked on M5 and its cuts, for any later routing in the block
 foreach layer {M5 V4 V5} {
     set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] [dbu $corridor_x0] 0 \

@@ -46,17 +46,20 @@ $(MA_SURVEY)/survey.rst: $(MA_SURVEY)/positions.json $(foreach check,$(MA_SLACK_
 	$(PYTHON) monitor/survey.py --positions $< --slack-dir $(MA_SURVEY) --expect $(word 1,$(MA_CORRIDOR)) \
 	    --table $(MA_SURVEY)/survey.tsv --out $@
 
-# Stage: reroute the corridor's nets with every other net held, splice them into the layout, then block the
-# corridor and add the supply landings
+# Stage: rip the corridor out of the nets that cross it, reconnect them with every other net held, splice them into
+# the layout, then block the corridor and add the supply landings
 $(MA_BUILD)/nets.txt: $(MA_START) monitor/corridor.py
 	@mkdir -p $(@D)
 	$(PYTHON) monitor/corridor.py nets --def $(MA_START) --lef $(MA_TECH_LEF) \
 	    --corridor $(wordlist 1,2,$(MA_CORRIDOR)) --out $@
 
-$(MA_BUILD)/rerouted.def: $(MA_BUILD)/nets.txt $(MA_START) monitor/reroute.tcl recovery/kit.tcl $(FLOW_COMMON)
+$(MA_BUILD)/ripped.def: $(MA_BUILD)/nets.txt $(MA_START) monitor/rip.py monitor/corridor.py
+	$(PYTHON) monitor/rip.py --def $(MA_START) --lef $(MA_TECH_LEF) --nets $< --corridor $(MA_CORRIDOR) --out $@
+
+$(MA_BUILD)/rerouted.def: $(MA_BUILD)/ripped.def $(MA_BUILD)/nets.txt monitor/reroute.tcl recovery/kit.tcl $(FLOW_COMMON)
 	@mkdir -p $(MA_BUILD)/logs $(MA_BUILD)/reports
 	@echo "Monitor stage 1_reroute"
-	$(MA_ENV) MONITOR_DEF=$(abspath $(MA_START)) MONITOR_NETS=$(abspath $<) MONITOR_CORRIDOR="$(MA_CORRIDOR)" \
+	$(MA_ENV) MONITOR_DEF=$(abspath $<) MONITOR_NETS=$(abspath $(MA_BUILD)/nets.txt) MONITOR_CORRIDOR="$(MA_CORRIDOR)" \
 	    MONITOR_OUT=$(abspath $@) $(FLOW_PNR) monitor/reroute.tcl > $(MA_BUILD)/logs/1_reroute.log 2>&1 \
 	    || { tail -20 $(MA_BUILD)/logs/1_reroute.log; exit 1; }
 	@grep "^Held\|^Rerouted\|GRT-0018\|DRT-0199" $(MA_BUILD)/logs/1_reroute.log | tail -4
@@ -121,7 +124,8 @@ ma-check-access:
 
 MA_IR_DIR ?= build/signoff/gannet_cfr_monitor_access/ir
 ma-landing-drop:
-	$(PYTHON) monitor/landing_drop.py --def $(MA_FINAL)/$(FLOW_DESIGN).def --lef $(MA_TECH_LEF) --ir-dir $(MA_IR_DIR)
+	$(PYTHON) monitor/landing_drop.py --def $(MA_FINAL)/$(FLOW_DESIGN).def --lef $(MA_TECH_LEF) --ir-dir $(MA_IR_DIR) \
+	    --draw along
 
 # Sign-off of release 1.3: the project's own checks on its layout
 own-checks-ma: ma-final ma-handoff

@@ -1,10 +1,10 @@
-# Monitor corridor: reroute the nets that cross it
+# Monitor corridor: reconnect the nets that crossed it
 
 source [file join [file dirname [file normalize [info script]]] ../flow/common.tcl]
 source [file join [file dirname [file normalize [info script]]] ../recovery/kit.tcl]
 lassign $::env(MONITOR_CORRIDOR) corridor_x0 corridor_x1 corridor_top
 
-# Read the release's final layout from its DEF, in a session of its own
+# Read the layout with the corridor ripped out of its nets, from the DEF, in a session of its own
 read_kit
 read_rvt_views
 read_def $::env(MONITOR_DEF)
@@ -26,8 +26,6 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {[dict exists $targets [$net getName]]} {
-        if {$wire eq "NULL"} { error "net [$net getName] has no wiring to reroute" }
-        odb::dbWire_destroy $wire
         incr dropped
         continue
     }
@@ -51,7 +49,7 @@ foreach net [$block getNets] {
     incr held
 }
 if {$dropped != [dict size $targets]} { error "found $dropped of the [dict size $targets] nets to reroute" }
-puts "Held $held nets as $boxes special shapes, rerouting $dropped"
+puts "Held $held nets as $boxes special shapes, rerouting $dropped from what is left of their wires"
 
 # Block the corridor on M5 and its cuts. The blockage counts as minimum-width metal, so the router keeps the
 # layer's minimum spacing from it rather than the spacing of a wide wire.
@@ -61,7 +59,7 @@ foreach layer {M5 V4 V5} {
     $obstruction setEffectiveWidth [dbu 0.024]
 }
 
-# Route the released nets around it
+# Reconnect the ripped nets around it, from what is left of their wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -verbose
 detailed_route -output_drc $build_dir/reports/reroute_drc.rpt -bottom_routing_layer $bottom_routing_layer \
