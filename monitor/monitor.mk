@@ -145,3 +145,20 @@ views-1.3: ma-handoff ma-handoff-shift
 # Small picture of release 1.3's cells and macros, committed in runs/
 runs/layout_1_3.png: $(MA_FINAL)/$(FLOW_DESIGN).png
 	convert $(MA_FINAL)/$(FLOW_DESIGN)_placement.png -resize 400x -colors 48 -strip $@
+
+# Slack of the corridor's nets after the stage, against the survey's, on the flow's timer
+MA_AFTER := $(MA_BUILD)/slack
+define net_slack_after
+$(MA_AFTER)/$(1)_$(2)_$(3).tsv: $(MA_BUILD)/12_final.odb $(MA_BUILD)/nets.txt monitor/net_slack.tcl recovery/kit.tcl $(4) \
+    $(FLOW_VIEW_HOOK)
+	@mkdir -p $(MA_AFTER)
+	SLACK_HOOK=$(abspath $(FLOW_VIEW_HOOK)) SLACK_CORNER=$(2) SLACK_CHECK=$(3) SLACK_ODB=$(abspath $(MA_BUILD))/12_final.odb \
+	    SLACK_SDC=$(abspath $(4)) SLACK_SPEF=$(abspath $(MA_FINAL))/$(FLOW_DESIGN)_$(2).spef SLACK_OUT=$(abspath $$@) \
+	    SLACK_NETS=$(abspath $(MA_BUILD))/nets.txt BUILD_DIR=$(abspath $(MA_BUILD)) $(FLOW_PNR) monitor/net_slack.tcl \
+	    > $$(@:.tsv=.log) 2>&1 || { tail -5 $$(@:.tsv=.log); exit 1; }
+endef
+$(foreach check,$(MA_SLACK_CHECKS),$(eval $(call net_slack_after,$(call lp_words,1,$(check)),$(call lp_words,2,$(check)),$(call lp_words,3,$(check)),$(if $(findstring shift,$(check)),$(LP_SHIFT_SDC),$(FLOW_SDC)))))
+
+.PHONY: ma-slack
+ma-slack: $(foreach check,$(MA_SLACK_CHECKS),$(MA_SURVEY)/$(check).tsv $(MA_AFTER)/$(check).tsv)
+	$(PYTHON) monitor/slack_change.py --before $(MA_SURVEY) --after $(MA_AFTER) --nets $(MA_BUILD)/nets.txt
