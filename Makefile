@@ -67,13 +67,15 @@ ci: model-test cases-check bench bench-lanes2 bench-probes lanes3-refused xcheck
 # Whole sign-off of the final layout, then the project's own checks on it
 FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def
 
-# Release 1.0 first, then release 1.1, the ECO on its layout, then release 1.2, the recovery on that; each sign-off
-# empties only its own folder
-signoff: final handoff handoff-shift eco-final eco-handoff eco-handoff-shift lp-final lp-handoff lp-handoff-shift
+# Release 1.0 first, then release 1.1, the ECO on its layout, release 1.2, the recovery on that, and release 1.3,
+# the monitor corridor on release 1.2's layout; each sign-off empties only its own folder
+signoff: final handoff handoff-shift eco-final eco-handoff eco-handoff-shift lp-final lp-handoff lp-handoff-shift \
+    ma-final ma-handoff ma-handoff-shift
 	$(SIGNOFF) run $(CONFIG); first=$$?; $(MAKE) own-checks || exit 1; \
 	$(SIGNOFF) run $(ECO_CONFIG); second=$$?; $(MAKE) own-checks-eco || exit 1; \
 	$(SIGNOFF) run $(LP_CONFIG); third=$$?; $(MAKE) own-checks-lp || exit 1; \
-	exit $$(( first || second || third ))
+	$(SIGNOFF) run $(MA_CONFIG); fourth=$$?; $(MAKE) own-checks-ma || exit 1; \
+	exit $$(( first || second || third || fourth ))
 
 own-checks: final
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --chains

@@ -15,11 +15,13 @@ set tech [[ord::get_db] getTech]
 set faults [check_wiring]
 if {$faults} { error "the spliced layout has $faults wiring faults" }
 
-# Keep the corridor blocked on M5 and its cuts, for any later routing in the block
+# Block the corridor on M5 and its cuts. The router and the sign-off's checker both read a blockage as wide metal
+# and keep 0.072 um from it, so it stands one M5 pitch inside the corridor's sides and top: the block's wires then
+# keep the layer's spacing of 0.024 um from the corridor.
+set inset 0.048
 foreach layer {M5 V4 V5} {
-    set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] [dbu $corridor_x0] 0 \
-        [dbu $corridor_x1] [dbu $corridor_top]]
-    $obstruction setEffectiveWidth [dbu 0.024]
+    odb::dbObstruction_create $block [$tech findLayer $layer] [dbu [expr {$corridor_x0 + $inset}]] 0 \
+        [dbu [expr {$corridor_x1 - $inset}]] [dbu [expr {$corridor_top - $inset}]]
 }
 
 # Find the keep-out from its M1 blockage

@@ -51,12 +51,13 @@ foreach net [$block getNets] {
 if {$dropped != [dict size $targets]} { error "found $dropped of the [dict size $targets] nets to reroute" }
 puts "Held $held nets as $boxes special shapes, rerouting $dropped from what is left of their wires"
 
-# Block the corridor on M5 and its cuts. The blockage counts as minimum-width metal, so the router keeps the
-# layer's minimum spacing from it rather than the spacing of a wide wire.
+# Block the corridor on M5 and its cuts. The router and the sign-off's checker both read a blockage as wide metal
+# and keep 0.072 um from it, so it stands one M5 pitch inside the corridor's sides and top: the block's wires then
+# keep the layer's spacing of 0.024 um from the corridor.
+set inset 0.048
 foreach layer {M5 V4 V5} {
-    set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] [dbu $corridor_x0] 0 \
-        [dbu $corridor_x1] [dbu $corridor_top]]
-    $obstruction setEffectiveWidth [dbu 0.024]
+    odb::dbObstruction_create $block [$tech findLayer $layer] [dbu [expr {$corridor_x0 + $inset}]] 0 \
+        [dbu [expr {$corridor_x1 - $inset}]] [dbu [expr {$corridor_top - $inset}]]
 }
 
 # Reconnect the ripped nets around it, from what is left of their wires
