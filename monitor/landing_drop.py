@@ -134,14 +134,17 @@ def read_statement(out, section, text, nets):
             out["vias"][name] = list(rects.items())
     elif section == "PINS" and (re.search(r"\+ NET (\S+)", text) or [0, None])[1] in nets:
         net = re.search(r"\+ NET (\S+)", text)[1]
-        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", text)
-        if not place or place[3] not in ("N", "S", "FN", "FS") or len(re.findall(r"\+ (?:FIXED|PLACED) ", text)) > 1:
-            raise CannotRun(f"pin of {net}: no placement this check can read")
-        sx, sy = {"N": (1, 1), "S": (-1, -1), "FN": (-1, 1), "FS": (1, -1)}[place[3]]
-        for layer, *c in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
-            xs = sorted(int(place[1]) + sx * int(v) for v in c[0::2])
-            ys = sorted(int(place[2]) + sy * int(v) for v in c[1::2])
-            out["pins"][net].append((layer, xs[0], ys[0], xs[1], ys[1]))
+        ports = text.split("+ PORT")[1:] if "+ PORT" in text else [text]
+        for port in ports:
+            place = re.search(r"\+ (?:FIXED|PLACED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            if not place or place[3] not in ("N", "S", "FN", "FS") or \
+                    len(re.findall(r"\+ (?:FIXED|PLACED|FIRM|COVER) ", port)) > 1:
+                raise CannotRun(f"pin of {net}: no placement this check can read")
+            sx, sy = {"N": (1, 1), "S": (-1, -1), "FN": (-1, 1), "FS": (1, -1)}[place[3]]
+            for layer, *c in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                xs = sorted(int(place[1]) + sx * int(v) for v in c[0::2])
+                ys = sorted(int(place[2]) + sy * int(v) for v in c[1::2])
+                out["pins"][net].append((layer, xs[0], ys[0], xs[1], ys[1]))
     elif section == "BLOCKAGES":
         for c in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
             out["blockages"].append(tuple(map(int, c)))
