@@ -142,9 +142,6 @@ views-1.3: ma-handoff ma-handoff-shift
 	cp $(MA_HANDOFF)/$(FLOW_DESIGN).lef $(MA_HANDOFF)/$(FLOW_DESIGN)_*.lib views/1.3/
 	cp $(MA_HANDOFF)/shift/$(FLOW_DESIGN)_*.lib views/1.3/shift/
 
-# Small picture of release 1.3's cells and macros, committed in runs/
-runs/layout_1_3.png: $(MA_FINAL)/$(FLOW_DESIGN).png
-	convert $(MA_FINAL)/$(FLOW_DESIGN)_placement.png -resize 400x -colors 48 -strip $@
 
 # Slack of the corridor's nets after the stage, against the survey's, on the flow's timer
 MA_AFTER := $(MA_BUILD)/slack
@@ -162,3 +159,11 @@ $(foreach check,$(MA_SLACK_CHECKS),$(eval $(call net_slack_after,$(call lp_words
 .PHONY: ma-slack
 ma-slack: $(foreach check,$(MA_SLACK_CHECKS),$(MA_SURVEY)/$(check).tsv $(MA_AFTER)/$(check).tsv)
 	$(PYTHON) monitor/slack_change.py --before $(MA_SURVEY) --after $(MA_AFTER) --nets $(MA_BUILD)/nets.txt
+
+# Picture of release 1.3's cells and macros with the keep-out, the corridor and the landings, committed in runs/
+$(MA_FINAL)/$(FLOW_DESIGN)_monitor.png: $(MA_BUILD)/12_final.odb monitor/picture.tcl flow/settings.tcl
+	$(MA_ENV) MONITOR_CORRIDOR="$(MA_CORRIDOR)" $(FLOW_VIEW) monitor/picture.tcl > $(MA_BUILD)/logs/12_monitor_picture.log 2>&1 \
+	    || { tail -20 $(MA_BUILD)/logs/12_monitor_picture.log; exit 1; }
+
+runs/layout_1_3.png: $(MA_FINAL)/$(FLOW_DESIGN)_monitor.png
+	convert $< -resize 400x -colors 48 -strip $@
