@@ -332,3 +332,77 @@ The review found the engine window, the refill lead, the latency, the stall
 net timing, the SRAM paths at SS, the pin counts, the SLVT share and the cell
 estimate sound. Static IR drop could not be judged before the strap pitches
 are set.
+
+Monitor access (release 1.3)
+----------------------------
+
+The plan for release 1.3, the monitor corridor and supply landings, was
+reviewed in the same way, and changed for each finding below. The review found
+the keep-out's bounds, the room for a 2.0 um corridor between any two strap
+pairs (5.088 um), the south edge free of pins east of x 86 um, the corridor's
+end below the macro row, the keep-out free of block metal under the landings,
+the frozen table with no cell change, and the timing cost of short detours
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 27 23 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A1
+     - The corridor lies between strap pairs, so every strap shape over the
+       keep-out stays inside the abstract's M5 obstruction. A V4 from the
+       monitor's M4 onto a ``VDD`` landing lands in an obstruction, which a
+       router reads as metal of no net, so the monitor has no legal supply.
+     - serious
+     - ``monitor/abstract.py`` opens the M5 obstruction around each landing
+       with the wide-metal spacing of 0.072 um, and over the corridor from
+       y 0 to the keep-out's top.
+     - ``make ma-check-access`` item ``landing_access``: each of the six
+       landings clear of M5 obstruction and with a legal V4 site; fails on an
+       abstract with an obstruction over a landing. Planted fault
+       ``landing_obstructed`` fails ``rebuilt`` (r22)
+     - closed
+   * - A2
+     - The monitor's current returns through the block's V5 to V8 cuts and M6
+       to M9 straps, which also feed the cells around the keep-out. No run
+       carried it, so a current above (6.3 mV - d)/R would break the block's
+       share of the drop unseen.
+     - serious
+     - The block allows the monitor 1.6 mA a rail at the landings, drawn
+       evenly along them. The specification derives the added drop from the
+       kit's resistances and adds the sign-off's drop around the keep-out.
+       Drawn at one point, the allowance is 0.3 mA.
+     - ``make ma-landing-drop`` on the release 1.3 sign-off's IR run: 5.5 mV
+       on ``VDD`` and 6.0 mV on ``VSS`` with the current along the landings;
+       a single point would give 15.7 and 16.4 mV (r22)
+     - closed, with the draw rule
+   * - A3
+     - Counted from the die's origin, straps at 0.30 + k x 5.4 um give four
+       pairs inside the keep-out where the layout has three, so a script
+       written to a fixed count leaves a pair obstructed or misses one.
+     - minor
+     - ``monitor/landings.tcl`` finds the straps by their overlap with the
+       keep-out's M1 blockage and prints each landing it makes.
+     - The stage made six landings, and ``make ma-check-access`` item
+       ``landings`` finds the same six straps over the keep-out in the final
+       DEF (r22)
+     - closed
+   * - A4
+     - A net rising from M4 to M6 inside the corridor must move its via stack
+       out of it, which changes its M4 and M6 segments, and another net on
+       that track can block the move.
+     - minor
+     - Only the nets' corridor statements are taken out, every other net is
+       held, and the router reconnects the rest, so M4 and M6 segments of the
+       corridor's nets may change. The goal on rerouted nets counts the 135
+       nets of the survey and the 115 whose M4 or M6 wire shares a track with
+       one of their vias near the corridor.
+     - Goal ``nets_rerouted`` at most 250, set before the first run on the
+       release build (r21); the stage rerouted 135 (r22)
+     - closed

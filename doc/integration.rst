@@ -9,7 +9,46 @@ the registers are given in the specification and the interface
 specification. Every measured figure here comes from the routed layout of run
 r11 (commit ae4961d), which passed the whole sign-off, except those of the
 shift-mode timing models and the model check, which come from run r15 on the
-release 1.0 layout, and those of release 1.1 below, which come from run r16.
+release 1.0 layout, and those of releases 1.1, 1.2 and 1.3 below, which come
+from runs r16, r19 and r22.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's routed layout with access for the chip's process
+and voltage monitor: an M5 routing corridor from the keep-out to the south
+edge, and supply landings over the keep-out. It is a metal-only change. No cell
+was added, removed, moved, resized or swapped, only the 135 nets that crossed
+the corridor were rerouted, and the function, the pins and the clock trees are
+release 1.2's. For the chip, the changes are these:
+
+- The corridor spans x 117.804 to 119.820 um on M5 and runs from y 0 to the
+  keep-out's top at y 73.8 um. It holds 41 M5 tracks, at x 117.852 to
+  119.772 um on the 0.048 um pitch. Route the monitor's signals only on M5
+  inside it, down through V4 to the monitor's M4 inside the keep-out and out
+  across the south edge, which has no block pin east of x 87.2 um. Keep M5's
+  spacing (0.024 um) from the corridor's edges.
+- The landings are six added shapes of the supply pins on M5, each a strap of
+  the block's grid over the keep-out's full height (y 55.8 to 73.8 um): ``VSS``
+  at x 109.590 to 109.710, 114.990 to 115.110 and 120.390 to 120.510 um, and
+  ``VDD`` at x 109.782 to 109.902, 115.182 to 115.302 and 120.582 to
+  120.702 um. Reach them through V4 from the monitor's own M4. Nothing of the
+  block lies under them, because the keep-out has no block metal on M1 to M4.
+- The monitor may draw 1 mW, 1.6 mA on each rail, at the landings. Spread its
+  current evenly along every landing of the rail, with V4 cuts over their
+  whole length (as M4 supply rails that cross each landing give). Drawn at a
+  single point, it must stay under 0.3 mA, or the block's 6.3 mV share of the
+  drop is exceeded (the specification, section Monitor access, gives the
+  derivation).
+- The abstract (``views/1.3/gannet_cfr.lef``) obstructs M5 everywhere but the
+  corridor and the landings, each landing with 0.072 um around it. The M1 to
+  M4 obstructions still leave the keep-out open. The signal pins, the M9
+  supply pins and the outline equal release 1.2's, so the chip's routing to the
+  block does not change.
+- The timing models (``views/1.3``, ``views/1.3/shift``) were written from the
+  rerouted layout. They carry no coupling to the chip's wires in the corridor,
+  which the block's extraction cannot see. Leave margin for it on the block's
+  nets that run beside the corridor.
 
 Release 1.2
 -----------
@@ -288,7 +327,9 @@ The monitor must therefore use M1 to M4 only, inside the keep-out. The
 abstract leaves the keep-out open on M1 to M4 and on the Vt layers and
 obstructs M5 to M9 over it. The block's cells and M1 to M4 wiring surround the
 keep-out, and the block reserves no tracks above it, so every connection of
-the monitor that leaves the keep-out needs a routing change in the block.
+the monitor that leaves the keep-out needs a routing change in the block. Releases 1.0 to 1.2 are like this.
+Release 1.3 makes that change, with an M5 corridor to the south edge and
+supply landings over the keep-out (see Release 1.3 above).
 
 Power
 -----

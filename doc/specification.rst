@@ -504,6 +504,86 @@ main traffic. They leave the channel of tables 0 and 1 east of the keep-out
 and reach the pulse fetch west of it over the keep-out on M6, through the
 3 um band above it on M4, or below it.
 
+Monitor access
+~~~~~~~~~~~~~~
+
+From release 1.3 the block gives the monitor an M5 corridor for its signals
+and supply landings over the keep-out. Both are a metal-only change of release
+1.2's layout, so its cells and base layers stay valid.
+
+The corridor runs from x 117.804 to 119.820 um, 42 M5 pitches, and from the
+south edge at y 0 to the keep-out's top edge at y 73.8 um. It lies in the gap
+between the strap pairs at 114.99 to 115.302 um and 120.39 to 120.702 um, so
+no strap and no V4 of the grid falls in it, and it ends 2.8 um below the macro
+row. The block has no M5 shape and no V4 or V5 cut in it or within the M5
+spacing of 0.024 um of its edges, and holds a routing blockage on M5, V4 and
+V5 over it. A monitor wire on the M5 tracks at x 117.852 to 119.772 um (41
+tracks) keeps the layer's spacing from the corridor's edges and the wide-metal
+spacing of 0.072 um from the straps. The position is the survey's choice
+(``runs/r21_corridor_survey.rst``): of the 184 positions between the strap
+pairs over the keep-out it crosses one clock net, the fewest of any, and 135
+signal and clock nets, four more than the least.
+
+Every M5 strap that crosses the keep-out is also a pin shape of its net over
+the keep-out's height, a landing. The stage finds them by their overlap with
+the keep-out's bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Net
+     - x (um)
+     - y (um)
+   * - ``VSS``
+     - 109.590 to 109.710, 114.990 to 115.110, 120.390 to 120.510
+     - 55.8 to 73.8
+   * - ``VDD``
+     - 109.782 to 109.902, 115.182 to 115.302, 120.582 to 120.702
+     - 55.8 to 73.8
+
+The monitor may draw 1 mW, which is 1.6 mA on each rail at 0.63 V, at the
+landings, and the block's share of the drop, 6.3 mV a rail, must hold with it.
+The sign-off cannot place a current at the landings, so the added drop is
+derived from the kit's resistances of the path between the landings and the
+M9 pins (``make ma-landing-drop``). The kit gives 0.463 ohm a square on M5,
+0.380 on M6 and 0.401 on M7 to M9, and a V5 via of the grid (two bar cuts that
+count as eight cuts of 11.8 ohm each) has 0.74 ohm. A landing is a strap only
+0.12 um wide that meets an M6 strap of its net every 5.4 um. Midway between
+two such vias, 2.7 um of strap on either side give 2 x 22.5 squares in
+parallel, 5.2 ohm, and the grid from the vias to the M9 pins adds 2.6 ohm, so
+the worst point of a landing is 7.8 ohm from the pins. The table gives the
+added drop for three ways of drawing the current, with the sign-off's worst
+drop at the cells within 5 um of the keep-out added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Current drawn
+     - Added (mV)
+     - With the block's drop (mV)
+     - Limit (mV)
+   * - 1.6 mA at one landing's worst point, ``VDD`` / ``VSS``
+     - 12.4 / 12.6
+     - 15.7 / 16.4
+     - 6.3
+   * - 1.6 mA shared by the three landings' worst points
+     - 5.2 / 5.3
+     - 8.5 / 9.1
+     - 6.3
+   * - 1.6 mA evenly along the three landings of the rail
+     - 2.2 / 2.2
+     - 5.5 / 6.0
+     - 6.3
+
+The share holds only if the monitor draws its current evenly along the
+landings, through V4 cuts spread over their whole length on every landing of
+its rail, as M4 supply rails that cross the landings give. Drawn at one point,
+the current must stay under 0.3 mA. The figures leave out the paths through
+M4 and below, which only lower the drop, and they rest on the SRAMs' typical
+power, so they are estimates.
+
 Macros
 ~~~~~~
 

@@ -549,6 +549,37 @@ the views. A layout without swaps, built by hand with the same patch, failed
 the three power goals of release 1.2 in a sign-off run limited to power,
 frozen and goals (r19).
 
+Release 1.3 keeps the seven faults of ``LAST_SYMBOL``, the register left off
+its chain and the swapped clock buffer, each now planted in the 1.3 layout,
+and adds three faults of the monitor stage, in ``monitor/faults``. The
+recovery stage's own faults stay with release 1.2, because release 1.3 starts
+from release 1.2's final layout and does not run that stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fault
+     - Error
+     - Caught by
+   * - ``corridor_wire``
+     - one rerouted net keeps an M5 wire in the middle of the corridor
+     - ``make ma-check-access``: ``FAIL  corridor``
+   * - ``cell_moved``
+     - a cell under the corridor moved by one site, as a reroute that
+       legalised its neighbours would
+     - ``frozen``: the placement differs from release 1.2's
+   * - ``landing_obstructed``
+     - the abstract obstructs M5 over a landing again
+     - ``rebuilt``: the abstract differs from ``views/1.3``
+
+The access check (``monitor/check_access.py``) reads the final DEF and the
+abstract with its own parser. It was also seen to fail on an abstract with an
+obstruction over a landing, on one with a signal pin moved, and on release
+1.2's DEF and abstract, and to pass a wire exactly at the corridor's spacing
+and fail it 1 nm closer (r22). Its V4 search ignores cut spacing, end of line
+and minimum area, and it judges only M5, V4 and V5 near the corridor.
+
 Three hazards have no planted fault. The stall term in a table's read enable
 never acts, because tables are read only in apply passes and the stall is
 raised only during scans, so no state can show its loss. A front end that

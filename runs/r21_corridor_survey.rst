@@ -78,6 +78,11 @@ track with one of their V4 or V5 cuts within half the corridor's width and the
 wide-metal spacing of its edges (``monitor/corridor.py nets --displaceable``),
 which a moved via stack could meet. The limit is 250.
 
+``make ma-survey`` fails when the survey's choice differs from the corridor
+that the stage uses (``MA_CORRIDOR`` in ``monitor/monitor.mk``). It was seen to
+fail with 117.756 given for 117.804 (``the survey chooses x0 117.804, the stage
+uses 117.756``) and without one of the four slack tables.
+
 What was not checked: slack was taken from the flow's timer, which reads up to
 3.6 ps optimistic against the sign-off's on release 1.2 (r19), and it rests on
 the typical-only SRAM views, so the SRAM paths' slacks are estimates.

@@ -189,6 +189,26 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 17,126
      - 38,415
+   * - r21
+     - 3cb74e8
+     - release 1.2, corridor survey
+     - 0 (+13.4 slack)
+     - 0
+     - +9.9
+     -
+     -
+     - 17,126
+     - 38,415
+   * - r22
+     - 6958c3c
+     - release 1.3, sign-off, routing and record failed first
+     - 0 (+13.4 slack)
+     - 0
+     - +9.9
+     - 0
+     - 0 router, 0 KLayout
+     - 17,126
+     - 38,415
 
 Records
 -------
@@ -213,6 +233,8 @@ Records
 - ``r18_power_baseline.rst``: release 1.1's power by part, unit, kind and flavour, its cell slack, and the guard bands.
 - ``r19_leakage_recovery.rst``: the Vt swaps of release 1.2, their power and slack, and what failed on the way.
 - ``r20_release_1_2.rst``: releases 1.0, 1.1 and 1.2 rebuilt and signed off from a clean clone.
+- ``r21_corridor_survey.rst``: the nets and slack of every monitor corridor position, and the choice.
+- ``r22_monitor_stage.rst``: the monitor corridor and landings of release 1.3, their timing, drop and checks, and what failed on the way.
 - ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13), of r16
-  (``gannet_cfr_last_symbol``) and of r19 (``gannet_cfr_low_power``), written by the sign-off command's
-  ``--record``.
+  (``gannet_cfr_last_symbol``), of r19 (``gannet_cfr_low_power``) and of r22
+  (``gannet_cfr_monitor_access``), written by the sign-off command's ``--record``.

@@ -49,3 +49,21 @@ gannet_cfr_low_power,setup_slack_ns,0.013381
 gannet_cfr_low_power,synth_cells,33582
 gannet_cfr_low_power,timed_endpoints,28359
 gannet_cfr_low_power,wire_length_um,361548
+gannet_cfr_monitor_access,bench_latency_cycles,170246
+gannet_cfr_monitor_access,bench_stall_cycles,265
+gannet_cfr_monitor_access,bench_symbol_cycles,68007
+gannet_cfr_monitor_access,cell_area_um2,5822.1
+gannet_cfr_monitor_access,cell_leakage_mw,0.0294431
+gannet_cfr_monitor_access,core_area_um2,30537.8
+gannet_cfr_monitor_access,die_area_um2,31492.8
+gannet_cfr_monitor_access,excepted_endpoints,4700
+gannet_cfr_monitor_access,exceptions,16
+gannet_cfr_monitor_access,hold_slack_ns,0.009917
+gannet_cfr_monitor_access,logic_power_mw,11.6764
+gannet_cfr_monitor_access,max_delays_ns,10.8138
+gannet_cfr_monitor_access,period_ns,0.813802
+gannet_cfr_monitor_access,power_mw,41.0481
+gannet_cfr_monitor_access,setup_slack_ns,0.013356
+gannet_cfr_monitor_access,synth_cells,33582
+gannet_cfr_monitor_access,timed_endpoints,28359
+gannet_cfr_monitor_access,wire_length_um,361607
