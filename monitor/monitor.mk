@@ -13,7 +13,7 @@ MA_SURVEY := $(MA_BUILD)/survey
 # 120.5 um, up to the keep-out's top edge
 MA_CORRIDOR := 117.804 119.820 73.8
 
-.PHONY: ma-survey ma-reroute ma-stage ma-final ma-handoff ma-handoff-shift ma-check-access ma-landing-drop \
+.PHONY: ma-survey ma-reroute ma-stage ma-final ma-handoff ma-handoff-shift ma-check-access ma-landing-drop ma-ndr-spacing \
     own-checks-ma views-1.3
 
 ma-survey: $(MA_SURVEY)/survey.rst
@@ -122,6 +122,10 @@ ma-check-access:
 	$(PYTHON) monitor/check_access.py --lef $(MA_ACCESS_LEF) --def $(MA_ACCESS_DEF) --reference views/1.2/$(FLOW_DESIGN).lef \
 	    --tech-lef $(MA_TECH_LEF) --corridor $(MA_CORRIDOR)
 
+# Rerouted nets against the clock nets' double spacing, which the sign-off holds to the LEF's
+ma-ndr-spacing:
+	$(PYTHON) monitor/ndr_spacing.py --def $(MA_ACCESS_DEF) --lef $(MA_TECH_LEF) --nets $(MA_BUILD)/nets.txt
+
 MA_IR_DIR ?= build/signoff/gannet_cfr_monitor_access/ir
 ma-landing-drop:
 	$(PYTHON) monitor/landing_drop.py --def $(MA_FINAL)/$(FLOW_DESIGN).def --lef $(MA_TECH_LEF) --ir-dir $(MA_IR_DIR) \
@@ -134,6 +138,7 @@ own-checks-ma: ma-final ma-handoff
 	$(MAKE) stall-report STALL_FINAL=$(MA_FINAL) OWN_OUT=$(MA_BUILD)/own
 	$(MAKE) check-models-ma
 	$(MAKE) ma-check-access
+	$(MAKE) ma-ndr-spacing
 	$(MAKE) ma-landing-drop
 
 # Copy the hand-off views that the sign-off compares with each build

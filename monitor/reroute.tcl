@@ -16,7 +16,8 @@ foreach name [split [string trim [read $handle]] "\n"] { dict set targets $name 
 close $handle
 
 # Hold every other routed net as special wiring, shape for shape. The router moves the wires of any net that is
-# not special, and the release's nets must keep theirs.
+# not special, and the release's nets must keep theirs. Special wiring would lose a clock net's non-default
+# spacing, so nets with such a rule stay ordinary, and the splice checks that their wiring did not change.
 set shape [odb::dbShape]
 set iterator [odb::dbWireShapeItr]
 set held 0
@@ -29,7 +30,7 @@ foreach net [$block getNets] {
         incr dropped
         continue
     }
-    if {$wire eq "NULL"} continue
+    if {$wire eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
     set special_wire [odb::dbSWire_create $net ROUTED]
     $iterator begin $wire
     while {[$iterator next $shape]} {

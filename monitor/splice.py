@@ -68,6 +68,13 @@ def main():
                 fail(f"net {name} uses via {word}, which {args.layout} does not define")
         entries[name] = routed_entries[name]
 
+    # Check that the nets left ordinary for their non-default rule kept their wiring
+    for name, entry in entries.items():
+        if name in names or "+ NONDEFAULTRULE" not in entry:
+            continue
+        if sorted(entry.split()) != sorted(routed_entries[name].split()):
+            fail(f"net {name}, which the rerouting session left ordinary, was rerouted there")
+
     # Write the layout with the rerouted nets in place
     body = "".join(entries[name] for name in order)
     text = layout[:section.start(2)] + body + layout[section.end(2):]
