@@ -6,7 +6,8 @@ The monitor stage (``make ma-final ma-handoff ma-handoff-shift``, folder
 r21, x 117.804 to 119.820 um, y 0 to 73.8 um. It took the 135 nets of the
 survey, removed from each only the routing statements that put an M5 shape or
 a V4 or V5 cut into the corridor or its spacing, and let the router reconnect
-what was left, with every other net held as special wiring shape for shape. The
+what was left, with every other net held as special wiring shape for shape, except the 16 clock
+nets with a non-default rule, which stayed ordinary nets and kept their wiring. The
 rerouted nets were spliced into release 1.2's DEF, the corridor was blocked on
 M5, V4 and V5, and every M5 strap over the keep-out got a pin shape of its
 net. The final database, GDS, pictures and views were then written by release
@@ -15,7 +16,7 @@ net. The final database, GDS, pictures and views were then written by release
 .. code-block:: text
 
    rip: 811 routing statements of 135 nets taken out of the corridor, 25884 kept
-   Held 41759 nets as 795661 special shapes, rerouting 135 from what is left of their wires
+   Held 41743 nets as 795010 special shapes, rerouting 135 from what is left of their wires
    [INFO GRT-0018] Total wirelength: 0 um
    [INFO DRT-0199]   Number of violations = 7.     (0th iteration)
    [INFO DRT-0199]   Number of violations = 0.     (2nd iteration)
@@ -31,7 +32,7 @@ A3).
 Results
 -------
 
-Sign-off figures come from the release 1.3 sign-off at commit 6958c3c, run
+Sign-off figures come from the release 1.3 sign-off at commit 406ca53, run
 with ``--record``, and release 1.2's from r19 and r20. It ended as below, with
 ``record`` not applicable because that run wrote the figures to
 ``runs/signoff.csv``.
@@ -163,6 +164,7 @@ Checks
    PASS  landings  6 supply pin shapes on M5 over the keep-out for 6 straps crossing it
    PASS  landing_access  6 landings as in the layout, clear of M5 obstruction by 0.072 um, each with a V4 site
    PASS  same_as_reference  1568 lines as the reference's apart from the M5 obstruction and supply M5 ports
+   ndr_spacing: 0 pairs of a rerouted net and a ruled net under the rule's spacing
 
 ``monitor/check_access.py`` failed, as it must, on copies of these outputs
 with one bad input each, planted by the scripts of ``monitor/faults`` and by
@@ -215,11 +217,18 @@ What failed on the way
   effective width, so both keep the block's wires 0.024 um from the corridor.
   The routing and the views came out the same. It also failed ``record``,
   because ``runs/signoff.csv`` had no row for the new configuration yet.
+- The sign-off's routing check holds nets with a non-default rule to the LEF's
+  spacing only, so ``monitor/ndr_spacing.py`` measured the rerouted nets
+  against the 16 clock nets' double spacing. On that layout ``_22366_`` passed
+  ``clknet_0_pclk`` at 0.024 um on M5 and 0.032 um on M6, against 0.048 and
+  0.064 um, because the rerouting session had held the clock nets as special
+  wiring, which keeps no rule. The clock nets with a rule now stay ordinary
+  nets in that session. The router left their wiring as it was, which
+  ``monitor/splice.py`` now checks, and no rerouted net comes closer than their
+  rule. The 135 nets' routing changed slightly, so the timing models were
+  written again, and the figures above are from the layout after this fix.
 - The landing drop fails with the current at one point (above).
 
 What was not checked: the timing models carry no coupling to the chip's wires
 in the corridor. The drop figures rest on the SRAMs' typical power and on
-the sign-off's IR run at 0.7 V, so they are estimates. The held nets keep
-their wiring but lose their non-default rules in the rerouting session, so a
-rerouted net may pass a clock wire at the default spacing rather than the
-clock's double spacing. This was not measured.
+the sign-off's IR run at 0.7 V, so they are estimates.

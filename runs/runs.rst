@@ -200,7 +200,7 @@ that involves an SRAM pin is an estimate.
      - 17,126
      - 38,415
    * - r22
-     - 6958c3c
+     - 406ca53
      - release 1.3, sign-off, routing and record failed first
      - 0 (+13.4 slack)
      - 0
