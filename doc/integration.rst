@@ -45,6 +45,10 @@ release 1.2's. For the chip, the changes are these:
   M4 obstructions still leave the keep-out open. The signal pins, the M9
   supply pins and the outline equal release 1.2's, so the chip's routing to the
   block does not change.
+- Inside the block, setup keeps 13.4 ps of slack at SS and hold 9.9 ps at FF,
+  as in release 1.2 (r22). The clock tree paths that the models give moved by
+  at most 0.03 ps: ``clk`` 186.11 to 210.25 ps and ``pclk`` 123.20 to
+  130.67 ps at SS, rise, 0 ps slew.
 - The timing models (``views/1.3``, ``views/1.3/shift``) were written from the
   rerouted layout. They carry no coupling to the chip's wires in the corridor,
   which the block's extraction cannot see. Leave margin for it on the block's

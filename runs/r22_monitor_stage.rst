@@ -114,7 +114,7 @@ timing on (``make ma-slack``), over the whole design and over the 135 nets.
      - 0
    * - Clock tree paths in the models, ``clk`` and ``pclk`` at SS
      - 186.10 to 210.24, 123.18 to 130.64 ps
-     - 186.11 to 210.25, 123.21 to 130.67 ps
+     - 186.11 to 210.25, 123.20 to 130.67 ps
      - ≤ +0.03 ps
    * - Power on the workload, TT
      - 41.048 mW
