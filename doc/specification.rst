@@ -516,8 +516,10 @@ south edge at y 0 to the keep-out's top edge at y 73.8 um. It lies in the gap
 between the strap pairs at 114.99 to 115.302 um and 120.39 to 120.702 um, so
 no strap and no V4 of the grid falls in it, and it ends 2.8 um below the macro
 row. The block has no M5 shape and no V4 or V5 cut in it or within the M5
-spacing of 0.024 um of its edges, and holds a routing blockage on M5, V4 and
-V5 over it. A monitor wire on the M5 tracks at x 117.852 to 119.772 um (41
+spacing of 0.024 um of its edges. Its database holds a routing blockage on M5,
+V4 and V5 one pitch inside the corridor's sides and top, because routers and
+the sign-off's checker keep the wide-metal spacing of 0.072 um from a
+blockage, which puts the block's wires exactly 0.024 um from the corridor. A monitor wire on the M5 tracks at x 117.852 to 119.772 um (41
 tracks) keeps the layer's spacing from the corridor's edges and the wide-metal
 spacing of 0.072 um from the straps. The position is the survey's choice
 (``runs/r21_corridor_survey.rst``): of the 184 positions between the strap
