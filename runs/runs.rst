@@ -209,6 +209,16 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 17,126
      - 38,415
+   * - r23
+     - db8b7f7
+     - releases 1.0 to 1.3, clean clone
+     - 0 (+13.4 slack)
+     - 0
+     - +9.9
+     - 0
+     - 0 router, 0 KLayout
+     - 17,126
+     - 38,415
 
 Records
 -------
@@ -235,6 +245,7 @@ Records
 - ``r20_release_1_2.rst``: releases 1.0, 1.1 and 1.2 rebuilt and signed off from a clean clone.
 - ``r21_corridor_survey.rst``: the nets and slack of every monitor corridor position, and the choice.
 - ``r22_monitor_stage.rst``: the monitor corridor and landings of release 1.3, their timing, drop and checks, and what failed on the way.
+- ``r23_release_1_3.rst``: releases 1.0 to 1.3 rebuilt and signed off from a clean clone.
 - ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13), of r16
   (``gannet_cfr_last_symbol``), of r19 (``gannet_cfr_low_power``) and of r22
   (``gannet_cfr_monitor_access``), written by the sign-off command's ``--record``.
