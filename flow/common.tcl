@@ -46,7 +46,11 @@ proc open_stage {name {constraints 1} {corners {}}} {
 
 # Write a stage's checkpoint and DEF
 proc save_stage {name} {
-    global build_dir
+    global build_dir stage_hooks
+    # Run a speed grade's hook for this stage first
+    if {[info exists stage_hooks($name)]} {
+        uplevel #0 [list source $stage_hooks($name)]
+    }
     write_db $build_dir/$name.odb
     write_def $build_dir/$name.def
     puts "Wrote $build_dir/$name.odb and .def"

@@ -36,6 +36,10 @@ foreach rows [lmap step {-2 -1 0 1 2} {expr {int(sqrt(($cell_area + $macro_area)
         set best_error $error
     }
 }
+# Keep a released outline where the settings give one
+if {[info exists die_outline]} {
+    set best_rows [expr {round(([lindex $die_outline 1] - 2 * $core_margin) / $row_height)}]
+}
 set core_height [expr {$best_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width [expr {$site_width * round($aspect_ratio * $die_height / $site_width)}]

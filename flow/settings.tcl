@@ -113,3 +113,9 @@ set picture_width 1200
 set view_corners {SS FF TT}
 set physical_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rc_rules $platform/rcx_patterns.rules
+
+# Speed grade
+# Override these with the grade's own settings where FLOW_GRADE names them
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_GRADE)
+}

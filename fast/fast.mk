@@ -1,0 +1,86 @@
+# Release 2.0: the speed grade at 1474.56 MHz, a new layout by release 1.0's flow with the grade's settings
+
+FAST_BUILD := build/fast
+FAST_SRC := $(FAST_BUILD)/src
+FAST_PATCHES := $(wildcard fast/rtl.patch)
+FAST_PERIOD_NS := 0.678168
+FAST_SDC := constraints/gannet_cfr_fast_func.sdc
+FAST_SHIFT_SDC := constraints/gannet_cfr_shift_1_2.sdc
+FAST_SETTINGS := fast/settings.tcl fast/corridor.tcl fast/landings.tcl
+FAST_ENV := BUILD_DIR=$(abspath $(FAST_BUILD)) FLOW_GRADE=$(abspath fast/settings.tcl) MONITOR_CORRIDOR="$(MA_CORRIDOR)"
+FAST_SYNTH := $(FAST_BUILD)/synth/$(FLOW_DESIGN).v
+FAST_FINAL := $(FAST_BUILD)/final
+FAST_HANDOFF := $(FAST_BUILD)/handoff
+FAST_CONFIG := signoff/gannet_cfr_fast.toml
+
+.PHONY: fast-src fast-synth fast-floorplan fast-place fast-cts fast-global-route fast-route fast-final fast-handoff \
+    fast-handoff-shift
+
+fast-src: $(FAST_SRC)/design.json
+fast-synth: $(FAST_SYNTH)
+fast-floorplan: $(FAST_BUILD)/2_power.odb
+fast-place: $(FAST_BUILD)/6_detail_place.odb
+fast-cts: $(FAST_BUILD)/7_cts.odb
+fast-global-route: $(FAST_BUILD)/8_global_route.odb
+fast-route: $(FAST_BUILD)/11_eco.odb
+fast-final: $(FAST_FINAL)/$(FLOW_DESIGN).gds $(FAST_FINAL)/$(FLOW_DESIGN).png
+fast-handoff: $(FAST_HANDOFF)/$(FLOW_DESIGN).lef
+
+# Apply the grade's patch after release 1.1's to a copy of the sources, and set the grade's clock
+$(FAST_SRC)/design.json: $(ECO_SRC)/design.json $(FAST_PATCHES) fast/design.py eco/prefix_design.py design.json
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(FAST_SRC)/
+	cp design.json $(FAST_SRC)/
+	for patch in $(FAST_PATCHES); do \
+	    echo "grade-src: applying $$patch"; patch -s -p1 -d $(FAST_SRC) < $$patch || exit 1; \
+	done
+	$(PYTHON) eco/prefix_design.py $(FAST_SRC)/design.json $(FAST_SRC)
+	$(PYTHON) fast/design.py $(FAST_SRC)/design.json --period-ns $(FAST_PERIOD_NS) --sdc $(FAST_SDC)
+
+# Synthesize the grade's sources at the grade's clock
+$(FAST_SYNTH): $(FAST_SRC)/design.json $(FAST_SDC) tools/synth.tcl
+	@mkdir -p $(@D)
+	@echo "Synthesis of the grade's RTL into $@"
+	rtl="$$($(PYTHON) -c "import json, os; files = json.load(open('$(FAST_SRC)/design.json'))['files']; \
+	    print(' '.join(os.path.abspath(f) for f in sorted(files, key=lambda f: not f.endswith('_pkg.sv'))))")"; \
+	SYNTH_RTL="$$rtl" SYNTH_TOP=$(FLOW_DESIGN) SYNTH_SDC=$(abspath $(FAST_SDC)) \
+	SYNTH_OUT=$(abspath $(@D)) SYNTH_THREADS=$(FLOW_THREADS) $(FLOW_SYNTH) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+
+# Run one of release 1.0's layout stages with the grade's settings
+define fast_stage
+$(FAST_BUILD)/$(1).odb: $(2) flow/$(3).tcl $(FLOW_COMMON) $(FAST_SETTINGS) $(FAST_SDC) $(FAST_SHIFT_SDC)
+	@mkdir -p $(FAST_BUILD)/logs
+	@echo "Grade stage $(1)"
+	$(FAST_ENV) $(FLOW_PNR) flow/$(3).tcl > $(FAST_BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(FAST_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call fast_stage,1_floorplan,$(FAST_SYNTH),floorplan))
+$(eval $(call fast_stage,2_power,$(FAST_BUILD)/1_floorplan.odb,power))
+$(eval $(call fast_stage,3_scan_swap,$(FAST_BUILD)/2_power.odb,scan_swap))
+$(eval $(call fast_stage,4_global_place,$(FAST_BUILD)/3_scan_swap.odb,global_place))
+$(eval $(call fast_stage,5_scan_stitch,$(FAST_BUILD)/4_global_place.odb,scan_stitch))
+$(eval $(call fast_stage,6_detail_place,$(FAST_BUILD)/5_scan_stitch.odb,detail_place))
+$(eval $(call fast_stage,7_cts,$(FAST_BUILD)/6_detail_place.odb,clock_tree))
+$(eval $(call fast_stage,8_global_route,$(FAST_BUILD)/7_cts.odb,global_route))
+$(eval $(call fast_stage,9_detail_route,$(FAST_BUILD)/8_global_route.odb,detail_route))
+$(eval $(call fast_stage,10_fill,$(FAST_BUILD)/9_detail_route.odb,fill))
+$(eval $(call fast_stage,11_eco,$(FAST_BUILD)/10_fill.odb,eco))
+$(eval $(call fast_stage,12_final,$(FAST_BUILD)/11_eco.odb,final))
+
+# Timing of a placed or clocked stage: worst endpoints by unit, the stall's enable at the clock gates, cells
+FAST_REPORT_STAGE ?= 7_cts
+FAST_REPORT_DIR ?= $(FAST_BUILD)/reports/timing_$(FAST_REPORT_STAGE)
+.PHONY: fast-timing
+fast-timing: $(FAST_BUILD)/$(FAST_REPORT_STAGE).odb fast/timing_report.tcl fast/endpoints.py
+	@mkdir -p $(FAST_REPORT_DIR)
+	$(FAST_ENV) REPORT_STAGE=$(FAST_REPORT_STAGE) REPORT_DIR=$(abspath $(FAST_REPORT_DIR)) $(FLOW_PNR) fast/timing_report.tcl \
+	    > $(FAST_REPORT_DIR)/timing.log 2>&1 || { tail -20 $(FAST_REPORT_DIR)/timing.log; exit 1; }
+	@cat $(FAST_REPORT_DIR)/summary.txt
+	$(PYTHON) fast/endpoints.py $(FAST_REPORT_DIR)/setup_SS.tsv --title "Worst setup endpoints at SS by unit" \
+	    | tee $(FAST_REPORT_DIR)/setup_SS_units.txt
+	$(PYTHON) fast/endpoints.py $(FAST_REPORT_DIR)/hold_FF.tsv --title "Worst hold endpoints at FF by unit" \
+	    > $(FAST_REPORT_DIR)/hold_FF_units.txt
+	@cat $(FAST_REPORT_DIR)/stall_gates.tsv
