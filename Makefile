@@ -12,6 +12,7 @@ include eco/eco.mk
 include recovery/recovery.mk
 include monitor/monitor.mk
 include fast/fast.mk
+include fast/bench.mk
 
 .PHONY: all model-test cases-check bench bench-lanes2 bench-probes lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report check-models views
 

@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--only", action="append", default=[], help="plusargs of a run to use instead of the file")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--probes", action="store_true", help="bind the hazard counters of tb/probes into the design")
+    parser.add_argument("--period-ns", default=PERIOD_NS, help="core clock period of the runs")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -43,7 +44,7 @@ def main():
     def run(plusargs):
         log = os.path.join(args.out, run_name(plusargs) + ".log")
         command = shlex.split(args.sim) + ["+define+" + item for item in args.define] + sources
-        command += ["--top", design["bench"]["top"]] + plusargs.split() + ["+period_ns=" + PERIOD_NS]
+        command += ["--top", design["bench"]["top"]] + plusargs.split() + ["+period_ns=" + args.period_ns]
         start = time.time()
         with open(log, "w") as handle:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
