@@ -84,3 +84,45 @@ fast-timing: $(FAST_BUILD)/$(FAST_REPORT_STAGE).odb fast/timing_report.tcl fast/
 	$(PYTHON) fast/endpoints.py $(FAST_REPORT_DIR)/hold_FF.tsv --title "Worst hold endpoints at FF by unit" \
 	    > $(FAST_REPORT_DIR)/hold_FF_units.txt
 	@cat $(FAST_REPORT_DIR)/stall_gates.tsv
+
+# Stream the GDS and draw the layout as release 1.0 does
+$(FAST_FINAL)/$(FLOW_DESIGN).gds: $(FAST_BUILD)/12_final.odb flow/stream_gds.py
+	@echo "Stream $@"
+	$(FLOW_KLAYOUT) -rd def_file=$(abspath $(FAST_FINAL)/$(FLOW_DESIGN).def) -rd gds_file=$(abspath $@) \
+	    -r flow/stream_gds.py > $(FAST_BUILD)/logs/12_gds.log 2>&1 || { tail -20 $(FAST_BUILD)/logs/12_gds.log; exit 1; }
+
+$(FAST_FINAL)/$(FLOW_DESIGN).png: $(FAST_BUILD)/12_final.odb flow/pictures.tcl $(FLOW_COMMON) $(FAST_SETTINGS)
+	@echo "Draw $@"
+	$(FAST_ENV) $(FLOW_VIEW) flow/pictures.tcl > $(FAST_BUILD)/logs/12_pictures.log 2>&1 \
+	    || { tail -20 $(FAST_BUILD)/logs/12_pictures.log; exit 1; }
+
+# Hand-off views by release 1.0's script, then the abstract opened over the corridor and the landings as release
+# 1.3's is, so that it can equal release 1.3's
+$(FAST_HANDOFF)/$(FLOW_DESIGN).lef: $(FAST_BUILD)/12_final.odb flow/handoff.tcl $(FLOW_COMMON) $(FAST_SETTINGS) $(FAST_SDC) \
+    $(FAST_SHIFT_SDC) $(FLOW_VIEW_HOOK) recovery/abstract.py monitor/abstract.py
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "Hand-off views in $(@D)"
+	for mode in func shift; do \
+	    $(FAST_ENV) VIEW_MODE=$$mode $(FLOW_VIEW) flow/handoff.tcl > $(FAST_BUILD)/logs/13_handoff_$$mode.log 2>&1 \
+	        || { tail -20 $(FAST_BUILD)/logs/13_handoff_$$mode.log; exit 1; }; \
+	done
+	for corner in $(FLOW_VIEW_CORNERS); do \
+	    $(FAST_ENV) VIEW_CORNER=$$corner VIEW_HOOK=$(abspath $(FLOW_VIEW_HOOK)) $(FLOW_PNR) flow/handoff.tcl \
+	        > $(FAST_BUILD)/logs/13_handoff_$$corner.log 2>&1 || { tail -20 $(FAST_BUILD)/logs/13_handoff_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) recovery/abstract.py $@
+	$(PYTHON) monitor/abstract.py --lef $@ --corridor $(MA_CORRIDOR)
+
+# Shift-mode timing models, one corner a session
+$(foreach corner,$(FLOW_VIEW_CORNERS),$(FAST_HANDOFF)/shift/$(FLOW_DESIGN)_$(corner).lib) &: $(FAST_BUILD)/12_final.odb \
+    $(FAST_HANDOFF)/$(FLOW_DESIGN).lef flow/handoff.tcl $(FLOW_COMMON) $(FAST_SETTINGS) $(FLOW_VIEW_HOOK)
+	@rm -rf $(FAST_HANDOFF)/shift
+	@mkdir -p $(FAST_HANDOFF)/shift
+	for corner in $(FLOW_VIEW_CORNERS); do \
+	    $(FAST_ENV) VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_HOOK=$(abspath $(FLOW_VIEW_HOOK)) $(FLOW_PNR) flow/handoff.tcl \
+	        > $(FAST_BUILD)/logs/13_handoff_shift_$$corner.log 2>&1 \
+	        || { tail -20 $(FAST_BUILD)/logs/13_handoff_shift_$$corner.log; exit 1; }; \
+	done
+
+fast-handoff-shift: $(foreach corner,$(FLOW_VIEW_CORNERS),$(FAST_HANDOFF)/shift/$(FLOW_DESIGN)_$(corner).lib)
