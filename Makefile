@@ -105,6 +105,7 @@ views: handoff
 
 # Stall net slack and buffer depth from routed timing at SS and FF
 STALL_FINAL ?= $(FLOW_FINAL)
+STALL_CONSTRAINTS ?= constraints/gannet_cfr_func.sdc
 OWN_OUT ?= build
 
 stall-report: final
@@ -112,7 +113,7 @@ stall-report: final
 	@for corner in SS FF; do \
 	    STALL_CORNER=$$corner STALL_DEF=$(STALL_FINAL)/$(FLOW_DESIGN).def \
 	    STALL_SPEF=$(STALL_FINAL)/$(FLOW_DESIGN)_$$corner.spef \
-	    STALL_SDC=constraints/gannet_cfr_func.sdc openroad -exit -no_splash scripts/stall_report.tcl \
+	    STALL_SDC=$(STALL_CONSTRAINTS) openroad -exit -no_splash scripts/stall_report.tcl \
 	        > $(OWN_OUT)/stall/$$corner.log 2>&1 || { tail -5 $(OWN_OUT)/stall/$$corner.log; exit 1; }; \
 	    grep '^STALL' $(OWN_OUT)/stall/$$corner.log || { echo "stall report: no figures at $$corner"; exit 1; }; \
 	done

@@ -126,3 +126,60 @@ $(foreach corner,$(FLOW_VIEW_CORNERS),$(FAST_HANDOFF)/shift/$(FLOW_DESIGN)_$(cor
 	done
 
 fast-handoff-shift: $(foreach corner,$(FLOW_VIEW_CORNERS),$(FAST_HANDOFF)/shift/$(FLOW_DESIGN)_$(corner).lib)
+
+# Equivalence of the placed netlist with the grade's RTL
+.PHONY: fast-equiv fast-early fast-check-floorplan own-checks-fast fast-check-access fast-landing-drop check-models-fast \
+    views-2.0 fast-function
+fast-equiv: $(FAST_BUILD)/6_detail_place.odb
+	$(MAKE) equiv EQUIV_LAYOUT=$(FAST_BUILD)/6_detail_place EQUIV_PLACED_NET=$(FAST_BUILD)/netlist/6_detail_place.v \
+	    EQUIV_STAGES=$(FAST_BUILD)/synth/stages EQUIV_DIR=$(FAST_BUILD)/equiv \
+	    FLOW_RTL="$$($(PYTHON) -c "import json; files = json.load(open('$(FAST_SRC)/design.json'))['files']; \
+	        print(' '.join(sorted(files, key=lambda f: not f.endswith('_pkg.sv'))))")"
+
+# Sign-off checks that need only the grade's sources, and those of the placed layout
+fast-function: $(FAST_SRC)/design.json
+	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench --out build/signoff-fast-function
+
+fast-early: $(FAST_BUILD)/6_detail_place.odb
+	$(SIGNOFF) run $(FAST_CONFIG) --early $(FAST_BUILD)/6_detail_place.def --out build/signoff-fast-early
+
+# Floorplan, pins, SLVT share and scan chains balanced for each clock; starting utilization against 53%
+fast-check-floorplan: $(FAST_BUILD)/6_detail_place.odb
+	$(PYTHON) flow/check_floorplan.py $(FAST_BUILD)/6_detail_place.def --chains --balance
+	@grep -h "^Cells .* utilisation" $(FAST_BUILD)/logs/1_floorplan.log | sed 's/$$/ (the specification asks for 53%)/'
+
+# Corridor, landings and the abstract, and the drop at the landings, as for release 1.3
+fast-check-access: $(FAST_FINAL)/$(FLOW_DESIGN).def $(FAST_HANDOFF)/$(FLOW_DESIGN).lef
+	$(MAKE) ma-check-access MA_ACCESS_LEF=$(FAST_HANDOFF)/$(FLOW_DESIGN).lef MA_ACCESS_DEF=$(FAST_FINAL)/$(FLOW_DESIGN).def
+
+FAST_IR_DIR ?= build/signoff/gannet_cfr_fast/ir
+fast-landing-drop: $(FAST_FINAL)/$(FLOW_DESIGN).def
+	$(PYTHON) monitor/landing_drop.py --def $(FAST_FINAL)/$(FLOW_DESIGN).def --lef $(MA_TECH_LEF) --ir-dir $(FAST_IR_DIR) \
+	    --draw along
+
+# Timing models of both modes against the routed block, at the grade's limits
+check-models-fast: $(FAST_HANDOFF)/$(FLOW_DESIGN).lef fast-handoff-shift
+	$(PYTHON) scripts/check_models.py --handoff $(FAST_HANDOFF) --layout $(FAST_BUILD) \
+	    --limits signoff/gannet_cfr_fast.limits.toml --out $(FAST_BUILD)/own/check_models
+
+# Sign-off of release 2.0: the project's own checks on its layout
+own-checks-fast: fast-final fast-handoff fast-handoff-shift
+	$(PYTHON) flow/check_floorplan.py $(FAST_FINAL)/$(FLOW_DESIGN).def --chains --balance
+	@grep -h "^Cells .* utilisation" $(FAST_BUILD)/logs/1_floorplan.log | sed 's/$$/ (the specification asks for 53%)/'
+	$(MAKE) scan-shift xcheck LAYOUT_DEF=$(FAST_FINAL)/$(FLOW_DESIGN).def OWN_OUT=$(FAST_BUILD)/own
+	$(MAKE) stall-report STALL_FINAL=$(FAST_FINAL) STALL_CONSTRAINTS=$(FAST_SDC) OWN_OUT=$(FAST_BUILD)/own
+	$(MAKE) check-models-fast
+	$(MAKE) fast-check-access
+	$(MAKE) fast-landing-drop
+
+# Copy the hand-off views that the sign-off compares with the build. The kit has one set of extraction rules, so
+# the three corners' parasitics are the same file, and one copy stands for them.
+views-2.0: fast-handoff fast-handoff-shift
+	cmp $(FAST_HANDOFF)/$(FLOW_DESIGN)_SS.spef $(FAST_HANDOFF)/$(FLOW_DESIGN)_FF.spef
+	cmp $(FAST_HANDOFF)/$(FLOW_DESIGN)_SS.spef $(FAST_HANDOFF)/$(FLOW_DESIGN)_TT.spef
+	rm -rf views/2.0
+	mkdir -p views/2.0/shift
+	cp $(FAST_HANDOFF)/$(FLOW_DESIGN).lef $(FAST_HANDOFF)/$(FLOW_DESIGN)_*.lib $(FAST_HANDOFF)/$(FLOW_DESIGN).v \
+	    $(FAST_HANDOFF)/$(FLOW_DESIGN)_func.sdc $(FAST_HANDOFF)/$(FLOW_DESIGN)_shift.sdc views/2.0/
+	cp $(FAST_HANDOFF)/$(FLOW_DESIGN)_SS.spef views/2.0/$(FLOW_DESIGN).spef
+	cp $(FAST_HANDOFF)/shift/$(FLOW_DESIGN)_*.lib views/2.0/shift/

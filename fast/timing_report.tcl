@@ -33,12 +33,12 @@ proc write_endpoints {path_delay corner count file_name} {
 write_endpoints max SS 100 $out_dir/setup_SS.tsv
 write_endpoints min FF 100 $out_dir/hold_FF.tsv
 
-# Report the stall's enable at each clock gate that it reaches
-set stall [get_cells {u_engine.u_peak_finder.u_queue.stall*}]
-if {[llength $stall] != 1} { error "expected one stall register, found [llength $stall]" }
+# Report the stall's enable at each clock gate that it or a copy of it reaches
+set stall [get_cells -quiet {u_engine.u_peak_finder.u_queue.stall*}]
+if {![llength $stall]} { error "found no stall register" }
 set target [open $out_dir/stall_gates.tsv w]
 puts $target "gate\tsetup_SS_ps\thold_FF_ps"
-foreach pin [get_pins -of_objects [get_cells *u_icg] -filter "lib_pin_name == ENA"] {
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"] {
     set setup [find_timing_paths -from $stall -to $pin -path_delay max -corner SS]
     if {![llength $setup]} continue
     set hold [find_timing_paths -from $stall -to $pin -path_delay min -corner FF]
@@ -46,9 +46,9 @@ foreach pin [get_pins -of_objects [get_cells *u_icg] -filter "lib_pin_name == EN
         [get_property [lindex $hold 0] slack]]
 }
 close $target
-report_checks -from $stall -to [get_pins -of_objects [get_cells *u_icg] -filter "lib_pin_name == ENA"] -path_delay max -corner SS \
+report_checks -from $stall -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"] -path_delay max -corner SS \
     -format full_clock_expanded -digits 1 > $out_dir/stall_SS.rpt
-report_checks -from $stall -to [get_pins -of_objects [get_cells *u_icg] -filter "lib_pin_name == ENA"] -path_delay min -corner FF \
+report_checks -from $stall -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"] -path_delay min -corner FF \
     -format full_clock_expanded -digits 1 > $out_dir/stall_FF.rpt
 
 # Summarise slack, cells and area

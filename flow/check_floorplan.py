@@ -251,7 +251,22 @@ def check_floorplan(layout, settings, sizes, lef_pins, low, high):
     check(supply == {"VDD": "M9", "VSS": "M9"}, f"supply pins on M9 ({supply})")
 
 
-def check_chains(layout, settings):
+def clock_port(layout, net_of, flop):
+    """Clock port that reaches a flop through buffers and clock gates"""
+    net = net_of.get((flop, "CLK"))
+    for _ in range(64):
+        connections = layout["nets"].get(net, [])
+        ports = [pin for inst, pin in connections if inst == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [inst for inst, pin in connections if pin in ("Y", "GCLK")]
+        if len(drivers) != 1:
+            return None
+        net = net_of.get((drivers[0], "CLK" if layout["components"][drivers[0]][0].startswith("ICG") else "A"))
+    return None
+
+
+def check_chains(layout, settings, balance=False):
     components = layout["components"]
     loads = {}
     for net, connections in layout["nets"].items():
@@ -262,6 +277,7 @@ def check_chains(layout, settings):
     plain = [name for name, (master, _, _) in components.items() if master.startswith(("DFF", "DHL", "DLL"))]
     check(not plain, f"every flop is a scan flop ({len(plain)} plain)")
     seen = set()
+    lengths = {}
     count = int(settings["scan_chains"][0])
     # Follow buffers, including hold buffers that repair put into a chain, to the next SI pin or scan_out
     def reach(net, chain):
@@ -300,6 +316,12 @@ def check_chains(layout, settings):
             check(settings["synchroniser_first_stage"][0] not in order[-1],
                   f"chain {chain} ends on {order[-1]}, no synchroniser first stage")
         seen.update(order)
+        if balance and order:
+            lengths.setdefault(clock_port(layout, net_of, order[0]), []).append(len(order))
+    if balance:
+        for clock, counts in sorted(lengths.items(), key=lambda item: str(item[0])):
+            check(clock is not None and max(counts) - min(counts) <= 1,
+                  f"{len(counts)} chains on {clock} hold {min(counts)} to {max(counts)} flops, within one")
     check(seen == scan_flops, f"chains hold all {len(scan_flops)} scan flops once ({len(seen)} stitched)")
 
 
@@ -308,6 +330,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=str(Path(__file__).with_name("settings.tcl")))
     parser.add_argument("--chains", action="store_true", help="also trace the scan chains")
+    parser.add_argument("--balance", action="store_true", help="check that the chains of each clock differ by one flop at most")
     parser.add_argument("--utilisation", nargs=2, type=float, default=(0.50, 0.62))
     args = parser.parse_args()
     print(f"Checking {args.def_file}")
@@ -316,7 +339,7 @@ def main():
     layout = read_def(args.def_file)
     check_floorplan(layout, settings, sizes, lef_pins, *args.utilisation)
     if args.chains:
-        check_chains(layout, settings)
+        check_chains(layout, settings, args.balance)
     print(f"{len(failures)} failed")
     return 1 if failures else 0
 

@@ -98,5 +98,25 @@ setup at SS and hold at FF:
 Every gate enable has at least 89 ps of setup slack at SS and 188 ps of hold
 slack at FF.
 
-What was not run: the sign-off's own timer on this stage (the layout is not
-routed), and any routing.
+The same database was then taken on through routing, the flow's ECO stage,
+GDS and hand-off (``make fast-final fast-handoff``) and signed off once
+(``signoff run signoff/gannet_cfr_fast.toml``, 14 min), to see how far the
+unchanged sources reach. The router left 0 violations, the flow's timer read
+0.00 ps of negative slack after routing, and the abstract equalled
+``views/1.3/gannet_cfr.lef``. The sign-off passed 29 checks and failed only
+``record``, which had no row yet:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 218 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  ir           2 of 2 items passed, 836 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: ... synth_cells=35304 ... power_mw=49.469 period_ns=0.67817 setup_slack_ns=0.001077 hold_slack_ns=0.009246
+   SIGNOFF FAIL gannet_cfr_fast (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+So release 1.1's sources close at the new clock with 1.1 ps of setup slack at
+SS and no margin for the flow's joint input timing, a later ECO or the chip's
+wires. The grade's RTL changes are made for margin at the ports and in the
+arithmetic that the report names, and for the apply parity, the stall and its
+copies that the plan asks for.
