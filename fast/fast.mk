@@ -183,3 +183,18 @@ views-2.0: fast-handoff fast-handoff-shift
 	    $(FAST_HANDOFF)/$(FLOW_DESIGN)_func.sdc $(FAST_HANDOFF)/$(FLOW_DESIGN)_shift.sdc views/2.0/
 	cp $(FAST_HANDOFF)/$(FLOW_DESIGN)_SS.spef views/2.0/$(FLOW_DESIGN).spef
 	cp $(FAST_HANDOFF)/shift/$(FLOW_DESIGN)_*.lib views/2.0/shift/
+
+# Earlier releases' RTL faults that still apply, moved onto the grade's sources, and a check that the committed
+# copies equal what the generator gives. The credit fault is left out, because the grade's egress holds one word
+# more: fast/faults/egress_credit_over.patch gives two credits too many instead.
+FAST_INHERITED := $(sort $(filter-out tests/faults/egress_credit_over.patch,$(wildcard tests/faults/*.patch eco/last_symbol/faults/*.patch)))
+.PHONY: fast-faults fast-faults-check
+fast-faults: $(FAST_SRC)/design.json fast/inherit_faults.py
+	rm -rf fast/faults/inherited
+	$(PYTHON) fast/inherit_faults.py $(FAST_INHERITED) --src $(FAST_SRC) --out fast/faults/inherited
+
+fast-faults-check: $(FAST_SRC)/design.json fast/inherit_faults.py
+	rm -rf $(FAST_BUILD)/faults-check
+	$(PYTHON) fast/inherit_faults.py $(FAST_INHERITED) --src $(FAST_SRC) --out $(FAST_BUILD)/faults-check
+	diff -r -q $(FAST_BUILD)/faults-check fast/faults/inherited
+	@echo "fast-faults: fast/faults/inherited matches its generator"
