@@ -37,8 +37,26 @@ set from_hold [get_property [lindex [find_timing_paths -from $stall_cells -path_
 
 # Count the buffer and inverter stages between the register and each load
 set block [ord::get_db_block]
-foreach stall_name $stall_names {
-    set stall_inst [$block findInst $stall_name]
+set depth_max 0
+set loads 0
+proc walk {net depth} {
+    global depth_max loads
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { walk [$out getNet] [expr {$depth + 1}] }
+            }
+        } else {
+            incr loads
+            if {$depth > $depth_max} { set depth_max $depth }
+        }
+    }
+}
+foreach stall_cell $stall_cells {
+    set stall_inst [sta::sta_to_db_inst $stall_cell]
     foreach iterm [$stall_inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { walk [$iterm getNet] 0 }
     }
