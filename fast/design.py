@@ -8,10 +8,16 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("--period-ns", type=float, required=True)
 parser.add_argument("--sdc", required=True)
+parser.add_argument("--move", nargs=2, metavar=("FROM", "TO"), required=True,
+                    help="folder of the sources that the description points at, and the grade's copy")
 args = parser.parse_args()
 
-# Set the core clock and the flow's constraints of the grade
-design = json.load(open(args.design))
+# Point the description at the grade's copy, then set its core clock and constraints
+old, new = (folder.rstrip("/") + "/" for folder in args.move)
+text = open(args.design).read()
+if old not in text:
+    raise SystemExit(f"grade-src: {args.design} does not point at {old}")
+design = json.loads(text.replace(old, new))
 clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
 if len(clocks) != 1:
     raise SystemExit(f"grade-src: expected one clk entry in {args.design}, found {len(clocks)}")

@@ -27,16 +27,15 @@ fast-final: $(FAST_FINAL)/$(FLOW_DESIGN).gds $(FAST_FINAL)/$(FLOW_DESIGN).png
 fast-handoff: $(FAST_HANDOFF)/$(FLOW_DESIGN).lef
 
 # Apply the grade's patch after release 1.1's to a copy of the sources, and set the grade's clock
-$(FAST_SRC)/design.json: $(ECO_SRC)/design.json $(FAST_PATCHES) fast/design.py eco/prefix_design.py design.json
+$(FAST_SRC)/design.json: $(ECO_SRC)/design.json $(FAST_PATCHES) fast/design.py
 	rm -rf $(FAST_SRC)
 	mkdir -p $(FAST_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(FAST_SRC)/
-	cp design.json $(FAST_SRC)/
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json $(FAST_SRC)/
 	for patch in $(FAST_PATCHES); do \
 	    echo "grade-src: applying $$patch"; patch -s -p1 -d $(FAST_SRC) < $$patch || exit 1; \
 	done
-	$(PYTHON) eco/prefix_design.py $(FAST_SRC)/design.json $(FAST_SRC)
-	$(PYTHON) fast/design.py $(FAST_SRC)/design.json --period-ns $(FAST_PERIOD_NS) --sdc $(FAST_SDC)
+	$(PYTHON) fast/design.py $(FAST_SRC)/design.json --period-ns $(FAST_PERIOD_NS) --sdc $(FAST_SDC) \
+	    --move $(ECO_SRC) $(FAST_SRC)
 
 # Synthesize the grade's sources at the grade's clock
 $(FAST_SYNTH): $(FAST_SRC)/design.json $(FAST_SDC) tools/synth.tcl
@@ -138,7 +137,7 @@ fast-equiv: $(FAST_BUILD)/6_detail_place.odb
 
 # Sign-off checks that need only the grade's sources, and those of the placed layout
 fast-function: $(FAST_SRC)/design.json
-	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench --out build/signoff-fast-function
+	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench,equiv --out build/signoff-fast-function
 
 fast-early: $(FAST_BUILD)/6_detail_place.odb
 	$(SIGNOFF) run $(FAST_CONFIG) --early $(FAST_BUILD)/6_detail_place.def --out build/signoff-fast-early
@@ -149,11 +148,11 @@ fast-check-floorplan: $(FAST_BUILD)/6_detail_place.odb
 	@grep -h "^Cells .* utilisation" $(FAST_BUILD)/logs/1_floorplan.log | sed 's/$$/ (the specification asks for 53%)/'
 
 # Corridor, landings and the abstract, and the drop at the landings, as for release 1.3
-fast-check-access: $(FAST_FINAL)/$(FLOW_DESIGN).def $(FAST_HANDOFF)/$(FLOW_DESIGN).lef
+fast-check-access:
 	$(MAKE) ma-check-access MA_ACCESS_LEF=$(FAST_HANDOFF)/$(FLOW_DESIGN).lef MA_ACCESS_DEF=$(FAST_FINAL)/$(FLOW_DESIGN).def
 
 FAST_IR_DIR ?= build/signoff/gannet_cfr_fast/ir
-fast-landing-drop: $(FAST_FINAL)/$(FLOW_DESIGN).def
+fast-landing-drop:
 	$(PYTHON) monitor/landing_drop.py --def $(FAST_FINAL)/$(FLOW_DESIGN).def --lef $(MA_TECH_LEF) --ir-dir $(FAST_IR_DIR) \
 	    --draw along
 
@@ -198,3 +197,17 @@ fast-faults-check: $(FAST_SRC)/design.json fast/inherit_faults.py
 	$(PYTHON) fast/inherit_faults.py $(FAST_INHERITED) --src $(FAST_SRC) --out $(FAST_BUILD)/faults-check
 	diff -r -q $(FAST_BUILD)/faults-check fast/faults/inherited
 	@echo "fast-faults: fast/faults/inherited matches its generator"
+
+# Setup at SS and hold at FF of the routed layout on the flow's own timer, which times a gate's inputs jointly
+FAST_SLACK := $(FAST_BUILD)/flow_slack
+.PHONY: fast-flow-slack
+fast-flow-slack: $(FAST_BUILD)/12_final.odb recovery/endpoint_slack.tcl recovery/kit.tcl $(FAST_SDC)
+	@mkdir -p $(FAST_SLACK)
+	for check in SS_max FF_min; do \
+	    set -- $$(echo $$check | tr _ ' '); \
+	    $(FAST_ENV) SLACK_HOOK= SLACK_CORNER=$$1 SLACK_CHECK=$$2 SLACK_ODB=$(abspath $(FAST_BUILD))/12_final.odb \
+	        SLACK_SDC=$(abspath $(FAST_SDC)) SLACK_SPEF=$(abspath $(FAST_FINAL))/$(FLOW_DESIGN)_$$1.spef \
+	        SLACK_OUT=$(abspath $(FAST_SLACK))/func_$$check.tsv $(FLOW_PNR) recovery/endpoint_slack.tcl \
+	        > $(FAST_SLACK)/func_$$check.log 2>&1 || { tail -5 $(FAST_SLACK)/func_$$check.log; exit 1; }; \
+	    grep "^Worst" $(FAST_SLACK)/func_$$check.log; \
+	done
