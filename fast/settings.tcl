@@ -12,6 +12,11 @@ set die_outline {194.4 162.0}
 set stage_hooks(1_floorplan) $grade_dir/corridor.tcl
 
 # Power grid
+# Add a strap pair at x 90.0 um, where the rows east of buffer B's odd macro start 4 um from the nearest strap and
+# the grade's current dropped 7.0 mV on VSS at their ends, and one at x 106.95 um, west of the keep-out, where the
+# rows between the keep-out and the macro row carry the monitor's return current too. Neither crosses the keep-out
+# or the corridor, so the landings, the M9 pins and the abstract stay release 1.3's.
+set strap_m5_added {88.65 105.6}
 set stage_hooks(2_power) $grade_dir/landings.tcl
 
 # Clock gates

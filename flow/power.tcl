@@ -21,6 +21,14 @@ foreach layer {M5 M6 M7 M8 M9} {
     lassign [set strap_[string tolower $layer]] width spacing pitch offset
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+
+# Add the single M5 strap pairs that the settings place between the regular ones
+if {[info exists strap_m5_added]} {
+    lassign $strap_m5 width spacing pitch
+    foreach offset $strap_m5_added {
+        add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset -number_of_straps 1
+    }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
