@@ -64,20 +64,27 @@ check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	$(PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/6_detail_place.def --chains
 
 ci: model-test cases-check bench bench-lanes2 bench-probes lanes3-refused xcheck-rtl function place check-floorplan scan-shift xcheck equiv early \
-    eco-function
+    eco-function fast-ci
+
+# The speed grade's sources, bench runs and placed layout
+.PHONY: fast-ci
+fast-ci: fast-faults-check fast-cases-check fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-bench-probes fast-function \
+    fast-check-floorplan fast-early
 
 # Whole sign-off of the final layout, then the project's own checks on it
 FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def
 
-# Release 1.0 first, then release 1.1, the ECO on its layout, release 1.2, the recovery on that, and release 1.3,
-# the monitor corridor on release 1.2's layout; each sign-off empties only its own folder
+# Release 1.0 first, then release 1.1, the ECO on its layout, release 1.2, the recovery on that, release 1.3,
+# the monitor corridor on release 1.2's layout, and release 2.0, the speed grade's own layout; each sign-off
+# empties only its own folder
 signoff: final handoff handoff-shift eco-final eco-handoff eco-handoff-shift lp-final lp-handoff lp-handoff-shift \
-    ma-final ma-handoff ma-handoff-shift
+    ma-final ma-handoff ma-handoff-shift fast-final fast-handoff fast-handoff-shift
 	$(SIGNOFF) run $(CONFIG); first=$$?; $(MAKE) own-checks || exit 1; \
 	$(SIGNOFF) run $(ECO_CONFIG); second=$$?; $(MAKE) own-checks-eco || exit 1; \
 	$(SIGNOFF) run $(LP_CONFIG); third=$$?; $(MAKE) own-checks-lp || exit 1; \
 	$(SIGNOFF) run $(MA_CONFIG); fourth=$$?; $(MAKE) own-checks-ma || exit 1; \
-	exit $$(( first || second || third || fourth ))
+	$(SIGNOFF) run $(FAST_CONFIG); fifth=$$?; $(MAKE) own-checks-fast || exit 1; \
+	exit $$(( first || second || third || fourth || fifth ))
 
 own-checks: final
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --chains

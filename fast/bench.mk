@@ -9,7 +9,7 @@ FAST_SYMBOL_LIMIT ?= 70000
 FAST_LATENCY_SAMPLES ?= 4416
 FAST_LATENCY_CYCLES ?= 8
 
-.PHONY: fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-cases-check
+.PHONY: fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-cases-check fast-bench-probes
 
 # Logs of the runs with figures, named by their plusargs
 FAST_WORKLOAD_LOG := case=workload,gap=39,figures.log
@@ -17,7 +17,7 @@ FAST_WORKLOAD_48_LOG := case=workload,gap=47,figures.log
 FAST_DENSE_LOG := case=dense,gap=39,figures.log
 
 # Keep four simulator threads in all, one for each run side by side
-fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2: SIM_THREADS = 1
+fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-bench-probes: SIM_THREADS = 1
 
 # Check a log's figures against the limits, given the log, the cycles a sample and a name
 define fast_figures
@@ -75,3 +75,9 @@ fast-bench-dense: fast-cases-check
 # Two lanes build and run on the grade's sources
 fast-bench-lanes2: $(FAST_SRC)/design.json
 	$(FAST_BENCH) --design $(FAST_SRC)/design.json --out $(FAST_BENCH_OUT)/bench-lanes2 --define GANNET_LANES=2 --only "+case=smoke2"
+
+# Count the hazards that two runs must reach, with the probes bound into the grade's design
+fast-bench-probes: $(FAST_SRC)/design.json
+	$(FAST_BENCH) --design $(FAST_SRC)/design.json --out $(FAST_BENCH_OUT)/bench-probes --probes \
+	    --only "+case=table_stall +gap=0 +probe_min_stall_table1_writes=10" \
+	    --only "+case=refill_gaps +gap=0 +probe_min_refill_waits=100"
