@@ -406,3 +406,112 @@ sound.
      - Goal ``nets_rerouted`` at most 250, set before the first run on the
        release build (r21); the stage rerouted 135 (r22)
      - closed
+
+Speed grade at 1474.56 MHz (release 2.0)
+----------------------------------------
+
+The plan for release 2.0, the same block at 678.168 ps in release 1.3's
+outline, was reviewed in the same way, by reading and arithmetic, and changed
+for each finding below. The review reported no fault in the egress budget of
+327 ps against the mean clock arrival, the SRAM read paths, the latency limit
+at the bench's spacing or the scaled macro power. That is not a finding that
+they are sound, and each is judged by the sign-off instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 27 23 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - One added apply stage makes the read-to-write-back latency L even, so
+       word 108 is read while word 100 is written back in the same macro, in
+       every cycle from cycle L of every pass, and the gap rule fails too.
+     - serious
+     - ``APPLY_LATENCY`` is a parameter, 5 in the grade (two stages and one
+       pad register added). Elaboration refuses an even value or one below
+       5, and the gap rule is computed from it.
+     - An assertion in the engine fails when a buffer macro is read and
+       written in one cycle, live in every bench run. Fault
+       ``even_latency`` (L = 6) stops elaboration, and
+       ``even_latency_unchecked`` (L = 6 without that check) fires the
+       assertion in every run (r25, sign-off faults r28)
+     - closed
+   * - S2
+     - With the stall holding an added excess stage, six peaks in six
+       consecutive scan cycles stop the only unit that drains the queue, and
+       ``s_axis_tready`` stays low for good.
+     - serious
+     - The excess stages and the queue output register run on the clock that
+       ignores the stall. Stages of the scan, pulse fetch, apply lanes and
+       sequencer are held.
+     - An assertion fails when the stall stays high for more than C cycles
+       without a queue pop. Fault ``stall_held_excess`` fires it in the
+       workload, collisions, config_live, reset_apb and table_stall runs
+       (r25, r28)
+     - closed
+   * - S3
+     - The stall's required time is set by a gate's clock pin, which leads the
+       leaves by the tree below the gate. At 678 ps the margin of release 1.1
+       is about +32 ps, and each buffer level below a gate takes about 20 ps.
+     - serious
+     - The layout copies each engine gate that the stall drives for every
+       group of up to 16 neighbouring registers before the tree is built
+       (``fast/gates.tcl``, 552 copies), and the tree balances above them.
+       Four kept stall copies each drive one group of gates.
+     - The baseline ran through the tree (r24: +89.2 ps at SS with the
+       gates near the root). With the copies, +183.0 ps setup at SS and
+       +81.6 ps hold at FF at the worst gate after the tree (r25), and the
+       stall report at both corners on the routed layout (r28: +110.8 ps setup at SS, +14.5 ps hold at FF over the five stall registers)
+     - closed
+   * - S4
+     - The allowance of 15 added cycles per peak was taken from a symbol
+       without clustered stalls. With 32 peaks in 32 consecutive scan cycles
+       the bound is 69,264 cycles, and a stage inside the micro-rotation loop
+       would double C.
+     - serious
+     - The grade adds no cycle to a peak's turnaround, at most 2 where the
+       gap rule binds, and keeps C at 12. The excess's new stages lie outside
+       the micro-rotation loop.
+     - ``make fast-bench-dense``: 32 peaks in 32 consecutive words in every
+       iteration, 68,940 cycles against 70,000 (r25)
+     - closed
+   * - S5
+     - 678.2 ps signs off about 1474.49 MHz, not 1474.56 MHz.
+     - minor
+     - ``constraints/gannet_cfr_fast_func.sdc`` sets 678.168 ps.
+     - The sign-off's ``sdc`` check against the locked limit of
+       0.678168 ns (r28)
+     - closed
+   * - S6
+     - Counted from the grid's origin four strap pairs would cross the
+       keep-out, so a script written to a fixed count can miss a strap.
+     - minor
+     - ``fast/landings.tcl`` finds the straps by their overlap with the
+       keep-out's blockage, as release 1.3 does.
+     - "Made 6 supply landings over the keep-out" in the power stage, and the
+       access check's item ``landings`` on the new layout (r28)
+     - closed
+   * - S7
+     - Stall copies decided from the same registers are merged by synthesis
+       into one driver, and an assertion comparing them can never fail.
+     - minor
+     - The four stall copies are registers of their own, kept through
+       synthesis, each loaded with the same decision.
+     - An assertion compares the copies with the stall in every cycle
+       outside scan shift. Fault ``stall_copy_broken`` (one copy a cycle
+       late) fires it in five runs (r25, r28)
+     - closed
+   * - S8
+     - A change to the M9 straps changes the supply pins, and an M5 strap
+       added below y 55.8 um can land in the corridor.
+     - minor
+     - The grade keeps release 1.0's grid settings unchanged, and the
+       corridor is blocked on M5, V4 and V5 from the floorplan on.
+     - The abstract equals ``views/1.3/gannet_cfr.lef`` (sign-off
+       ``rebuilt``) and the access check passes on the new layout (r28)
+     - closed

@@ -10,7 +10,47 @@ specification. Every measured figure here comes from the routed layout of run
 r11 (commit ae4961d), which passed the whole sign-off, except those of the
 shift-mode timing models and the model check, which come from run r15 on the
 release 1.0 layout, and those of releases 1.1, 1.2 and 1.3 below, which come
-from runs r16, r19 and r22.
+from runs r16, r19 and r22, and those of release 2.0, which come from run r28.
+
+Release 2.0
+-----------
+
+Release 2.0 is the speed grade of the block, with ``clk`` at 1474.56 MHz
+(678.168 ps), for a front end that runs at that clock. It is a new layout
+from synthesis, but it is a drop-in for release 1.3: the abstract
+(``views/2.0/gannet_cfr.lef``) equals ``views/1.3/gannet_cfr.lef`` line for
+line, so the outline, every pin, the keep-out, the monitor corridor and the
+supply landings are where release 1.3 has them. For the chip, the changes are
+these:
+
+- Supply ``clk`` at 1474.56 MHz, with the uncertainty and the port budgets of
+  release 1.3 in picoseconds (366 ps in, 326 ps out on the streams, 5 ns on
+  APB). ``pclk`` and scan shift stay 100 MHz. Nothing else of the chip's
+  floorplan, routing or supply changes.
+- The function and the registers are release 1.1's, so software and the
+  stream interfaces are unchanged. The engine's pipeline is longer, which
+  changes no cycle figure that the interface specification gives; a symbol at
+  the peak-list limit took 67,974 cycles in the bench, against 68,007 in
+  release 1.1.
+- The clock tree paths that the models give at SS, rise, 0 ps slew, are
+  ``clk`` 163.31 to 201.12 ps (release 1.3: 186.11 to 210.25 ps) and ``pclk``
+  109.49 to 115.23 ps (123.20 to 130.67 ps). Balance the chip's tree to
+  ``views/2.0``, not to release 1.3's models.
+- ``views/2.0`` holds the abstract, the timing models of both modes for SS, TT
+  and FF (``shift/`` for the shift mode), the netlist, the parasitics and the
+  constraints of both modes as the block was signed off. The kit has one set
+  of extraction rules, so ``gannet_cfr.spef`` serves every corner.
+- Inside the block, setup keeps +27.0 ps of slack at SS and hold +9.1 ps at FF on
+  the sign-off timer (r28).
+- The block draws 56.69 mW at the typical corner, with the specification's
+  macro power scaled by 1.2 (3.6 mW for each 256x128 macro, 0.6 mW for the
+  32x46). Its own static drop is 4.8 mV on ``VDD`` and 5.0 mV on ``VSS``. Two
+  M5 strap pairs were added inside the block, at x 90.0 and 106.95 um, away
+  from the keep-out and the corridor, and the M9 pins did not change.
+- The monitor keeps release 1.3's allowance of 1.6 mA a rail, drawn evenly
+  along the landings, and the block's 6.3 mV share then holds with 6.2 mV on
+  ``VDD`` and 6.0 mV on ``VSS`` (``make fast-landing-drop``). A single tap
+  stays limited to 0.3 mA.
 
 Release 1.3
 -----------

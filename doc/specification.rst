@@ -750,3 +750,156 @@ Sign-off figures
 The level ``gannet_cfr`` is signed off flat in ``func`` and ``shift`` at the SS
 (0.63 V, 100 C) and FF corners with 5% OCV. The SRAM timing views are typical
 only, so every figure that includes an SRAM path is an estimate.
+
+Speed grade at 1474.56 MHz
+--------------------------
+
+Release 2.0 is the same block with ``clk`` at 1474.56 MHz, 48 times the sample
+rate, for a front end that runs at that clock. It replaces release 1.3 in the
+chip's floorplan with no change there: outline, pins, keep-out, monitor
+corridor, supply landings and abstract are release 1.3's. The function is
+release 1.1's, bit-exact against the same model. The grade's RTL is release
+1.1's patched sources with ``fast/rtl.patch`` applied on top, and its layout
+is built by release 1.0's flow with the grade's settings (``fast/``).
+
+Clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 678.168 ps, with the uncertainty, derates and corners of release
+1.0. ``pclk`` stays 100 MHz and asynchronous, and scan shift stays 100 MHz on
+both clocks. The port budgets keep their values in picoseconds, so counted from
+the mean clock arrival a path has the following inside the block at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Path
+     - Release 1.3 (ps)
+     - Release 2.0 (ps)
+   * - Input port to register (366 ps outside)
+     - 422.8
+     - 287.2
+   * - Register to output port (326 ps outside)
+     - 462.8
+     - 327.2
+   * - Register to register
+     - 788.8
+     - 653.2
+
+Each is the period less the outside delay and the 25 ps setup uncertainty. The
+grade therefore registers every port's signal after at most a few gates, and
+every output comes straight from a register that drives only its pin.
+
+Pipeline
+~~~~~~~~
+
+The stages below are added to release 1.1's pipeline. Each was called for by a
+path of the baseline (runs r24 and r25), given in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Unit
+     - Change
+     - Clock
+   * - Egress
+     - A skid register behind the output port register, so ``m_axis_tready``
+       reaches only the port and skid registers. The credits count each
+       handshake a cycle late, and ``s_axis_tready`` is decided for both
+       outcomes from registers (``m_axis_tready`` and ``s_axis_tvalid``
+       paths). The egress holds 17 words for 16 credits.
+     - free-running
+   * - Register file and engine
+     - The schedule lookup ends in a register, and the engine starts one
+       cycle later (``start_number`` to the pulse fetch).
+     - free-running
+   * - Apply lanes
+     - Coefficient and scale registers in each lane, products of 16 x 5 bits
+       summed in the next stage, subtract and saturate in two stages, and
+       one pad register before the buffer's write data
+     - engine, held by the stall
+   * - Scan
+     - Products of 8 x 4 bits, each half of a magnitude squared in its own
+       stage, and every 32-bit comparison split at bit 16
+     - engine, held by the stall
+   * - Excess
+     - Each gain multiply in three stages, a local copy of the threshold, and
+       a queue output register that holds the next peak already turned into
+       the right half plane. The CORDIC units hold their step one-hot.
+     - free-running, through the stall
+   * - Sequencer
+     - The decision to start another pass is a register, and the threshold
+       loads a cycle after the scan starts
+     - engine, held by the stall
+
+The read-to-write-back latency L of the apply path is 5 in the grade (3 in
+release 1.1, 7 at two lanes). Even and odd words lie in different macros, so L
+must stay odd for a pass to use each macro once a cycle. ``APPLY_LATENCY`` is
+a parameter of the sequencer, and elaboration refuses an even value or one
+below 5. The gap before a pass is the smallest g with
+
+   g ≥ L, or g ≡ d (mod 2) and d ≤ 511 − L + g,
+
+which is release 1.1's rule for L = 3. The gaps of an iteration come to at
+most 31 + L cycles.
+
+Stall and clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+The stall is still decided in one cycle from registered state. Four copies of
+the stall register, kept through synthesis and loaded with the same decision,
+drive the enables of four groups of gates: sequencer and scan, pulse fetch and
+tables, sample register and buffer macros, and the apply lanes. The original
+register feeds the queue, the peak list and the stall count. The excess, the
+queue output register and the peak list's write port run through the stall.
+
+Before the clock tree is built, the layout copies each engine gate that the
+stall drives for every group of up to 16 neighbouring registers, so each copy
+drives its group through one buffer and its clock pin sees nearly the leaf
+clock. The enable then has most of a period. Simulation assertions check that
+a macro never sees two accesses in one cycle, that the stall never stays high
+for more than C cycles without a queue pop, and that every copy equals the
+stall outside scan shift.
+
+Cycle budget of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycle limits stay in cycles. The grade adds no cycle to a peak's
+turnaround, so the throughput of the engine is unchanged, and C stays at 12.
+A pass waits at most 2 cycles more, and only where the gap rule binds. Each
+iteration gains about 6 cycles at its ends, within the 100 cycles per
+iteration that the bound allows for gaps, the first scale and the pipeline
+ends, and a symbol 4 more. The queue output register takes one peak out of
+the queue early, so the stall is shorter than in release 1.1. The bound of
+69,264 cycles therefore still holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Symbol at the peak-list limit
+     - Release 1.1 (cycles)
+     - Release 2.0 (cycles)
+   * - Bench workload, 40 cycles a sample
+     - 68,007
+     - 67,974
+   * - 32 peaks in 32 consecutive words in every iteration
+     - 68,973
+     - 68,940
+
+At the grade's own sample spacing of 48 cycles a symbol lasts 105,216 cycles,
+and the latency of 4,416 samples plus 8 cycles is 211,976 cycles.
+
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline stays 194.4 x 162.0 um, because the chip's floorplan holds it. The
+macro row, pins, keep-out and power grid follow from the same settings as
+release 1.0's, so they equal release 1.3's. The corridor is blocked on M5, V4
+and V5 from the floorplan on, one M5 pitch inside its sides and top, and the
+six landings are found over the keep-out after the grid is built. The grade's
+netlist needs more area than release 1.0's. Starting utilization is 56.7%
+against the 53% of the outline's sizing, because the added stages bring 1,984
+registers and 19% more cell area. The outline is kept and the miss is listed.

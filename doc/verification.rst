@@ -592,6 +592,92 @@ from a buffer macro's enable is caught only by the probes, which the
 sign-off's bench does not include, so that fault names ``make bench-probes``
 as its command.
 
+Release 2.0
+-----------
+
+The speed grade runs the locked bench unchanged on its own sources
+(``build/fast/src``, release 1.1's with ``fast/rtl.patch``), with the
+clock period of 678.168 ps. Its own runs stand beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Run
+   * - ``make fast-bench``
+     - The twelve runs, with the workload's symbol and latency cycles checked
+       against 70,000 and 176,648
+   * - ``make fast-bench-48``
+     - The workload at 48 cycles a sample (``+gap=47``), latency against
+       4,416 x 48 + 8 = 211,976 cycles
+   * - ``make fast-bench-dense``
+     - A symbol with 32 peaks in 32 consecutive words in every iteration
+       (``fast/cases/dense``, made by ``fast/make_dense_case.py`` from the
+       model and compared by ``make fast-cases-check``), against 70,000
+   * - ``make fast-bench-lanes2``
+     - Two lanes, ``+case=smoke2``
+   * - ``make fast-bench-probes``
+     - The hazard probes bound into the grade's design
+   * - ``make fast-equiv``
+     - The placed netlist against the grade's RTL
+   * - ``make own-checks-fast``
+     - Floorplan with the chains balanced within one flop for each clock,
+       scan shift, unknown outputs, the stall report over the stall register
+       and its copies at SS and FF, the model check, the access check of
+       release 1.3 and the landing drop, on the grade's final layout
+
+The grade's RTL adds three simulation assertions: no buffer macro is read and
+written in one cycle, the stall never stays high for more than C cycles
+without a queue pop, and the four stall copies equal the stall in every cycle
+outside scan shift. Elaboration refuses an even ``APPLY_LATENCY``.
+
+Its faults are listed in ``signoff/gannet_cfr_fast.toml``. The four faults of
+the assertions and the elaboration check, with a credit fault for the grade's
+egress, are in ``fast/faults``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fault
+     - Hazard
+     - Caught by
+   * - ``even_latency``
+     - L = 6 (S1)
+     - elaboration, in every run
+   * - ``even_latency_unchecked``
+     - L = 6 with the elaboration check taken out
+     - the two-access assertion, in every run
+   * - ``stall_held_excess``
+     - an excess stage held by the stall (S2)
+     - the stall-length assertion in ``+case=collisions``
+   * - ``stall_copy_broken``
+     - one stall copy a cycle late (S7)
+     - the copy comparison in ``+case=collisions``
+   * - ``egress_credit_over``
+     - two ingress credits more than the egress holds (R11)
+     - ``+case=smoke +bp=200``
+   * - ``short_pass_gap``, ``stall_buffer_enable``, ``stall_sample_gate``,
+       ``unclamped_excess``
+     - release 1.0's hazards, written anew because their lines changed
+     - as in release 1.0, the probes for ``stall_buffer_enable``
+   * - ``unbalanced_chains``
+     - two flops moved from chain 0 to chain 1
+     - the floorplan check with ``--balance``
+   * - ``corridor_wire``
+     - a signal wire in the corridor
+     - ``make fast-check-access``
+   * - ``unchained_flop``, ``landing_obstructed``
+     - as in release 1.3
+     - scan shift, ``rebuilt``
+
+The other 17 faults of releases 1.0 and 1.1 still apply to the grade's
+sources, and ``make fast-faults`` moves them into ``fast/faults/inherited``
+(``make fast-faults-check`` compares the committed copies). Release 1.0's
+credit fault is left out, because the grade's egress holds 17 words, one more
+than its credits, so a single extra credit no longer overflows it.
+
 The sign-off command checks the rest: the bench on the RTL and on both
 netlists, coverage, mutants, equivalence, crossings, timing, layout, power,
 IR drop, DRC and LVS.

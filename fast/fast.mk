@@ -211,3 +211,11 @@ fast-flow-slack: $(FAST_BUILD)/12_final.odb recovery/endpoint_slack.tcl recovery
 	        > $(FAST_SLACK)/func_$$check.log 2>&1 || { tail -5 $(FAST_SLACK)/func_$$check.log; exit 1; }; \
 	    grep "^Worst" $(FAST_SLACK)/func_$$check.log; \
 	done
+
+# Picture of release 2.0's cells and macros with the keep-out, the corridor and the landings, committed in runs/
+$(FAST_FINAL)/$(FLOW_DESIGN)_monitor.png: $(FAST_BUILD)/12_final.odb monitor/picture.tcl $(FLOW_COMMON) $(FAST_SETTINGS)
+	$(FAST_ENV) $(FLOW_VIEW) monitor/picture.tcl > $(FAST_BUILD)/logs/12_monitor_picture.log 2>&1 \
+	    || { tail -20 $(FAST_BUILD)/logs/12_monitor_picture.log; exit 1; }
+
+runs/layout_2_0.png: $(FAST_FINAL)/$(FLOW_DESIGN)_monitor.png
+	convert $< -resize 400x -colors 48 -strip $@

@@ -219,6 +219,56 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 17,126
      - 38,415
+   * - r24
+     - 8b9aef2
+     - release 2.0 baseline, clock tree (flow's timer)
+     - −27.9
+     - −643.1
+     - +12.0
+     -
+     -
+     - 17,361
+     - 39,856
+   * - r25
+     - aa4e9ba
+     - release 2.0 RTL, clock tree (flow's timer)
+     - 0 (+17.3 slack)
+     - 0
+     - +12.0
+     -
+     -
+     - 18,795
+     - 47,168
+   * - r26
+     - aa4e9ba
+     - release 2.0, sign-off, faults failed
+     - 0 (+26.5 slack)
+     - 0
+     - +10.5
+     - 0
+     - 0 router, 0 KLayout
+     - 18,925
+     -
+   * - r27
+     - 0928b2a, one strap pair added by hand
+     - release 2.0, sign-off, faults and landing drop failed
+     - 0 (+39.2 slack)
+     - 0
+     - +9.9
+     - 0
+     - 0 router, 0 KLayout
+     -
+     - 47,658
+   * - r28
+     - 302c8f5
+     - release 2.0, sign-off
+     - 0 (+27.0 slack)
+     - 0
+     - +9.1
+     - 0
+     - 0 router, 0 KLayout
+     - 18,840
+     - 47,400
 
 Records
 -------
@@ -246,6 +296,12 @@ Records
 - ``r21_corridor_survey.rst``: the nets and slack of every monitor corridor position, and the choice.
 - ``r22_monitor_stage.rst``: the monitor corridor and landings of release 1.3, their timing, drop and checks, and what failed on the way.
 - ``r23_release_1_3.rst``: releases 1.0 to 1.3 rebuilt and signed off from a clean clone.
+- ``r24_grade_baseline.rst``: release 1.1's sources at 678.168 ps through the clock tree, the worst endpoints by unit and the stall's enables.
+- ``r25_grade_rtl.rst``: the grade's RTL and clock gate copies, placed and clocked, before and after by unit, and the cycle budget.
+- ``r26_grade_layout.rst``: the grade's first layout and sign-off, with the faults missed and the drop east of the buffers.
+- ``r27_grade_grid.rst``: the grade with a strap pair east of the buffers, and the landing drop 0.02 mV over on ``VSS``.
+- ``r28_grade_release_layout.rst``: the grade's layout with both strap pairs, signed off.
 - ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13), of r16
-  (``gannet_cfr_last_symbol``), of r19 (``gannet_cfr_low_power``) and of r22
-  (``gannet_cfr_monitor_access``), written by the sign-off command's ``--record``.
+  (``gannet_cfr_last_symbol``), of r19 (``gannet_cfr_low_power``), of r22
+  (``gannet_cfr_monitor_access``) and of r28 (``gannet_cfr_fast``), written by the sign-off command's
+  ``--record``.

@@ -15,6 +15,22 @@ gannet_cfr,setup_slack_ns,0.041709
 gannet_cfr,synth_cells,33845
 gannet_cfr,timed_endpoints,28315
 gannet_cfr,wire_length_um,360591
+gannet_cfr_fast,bench_latency_cycles,170246
+gannet_cfr_fast,bench_stall_cycles,221
+gannet_cfr_fast,bench_symbol_cycles,67974
+gannet_cfr_fast,cell_area_um2,7467.19
+gannet_cfr_fast,core_area_um2,30537.8
+gannet_cfr_fast,die_area_um2,31492.8
+gannet_cfr_fast,excepted_endpoints,4700
+gannet_cfr_fast,exceptions,16
+gannet_cfr_fast,hold_slack_ns,0.009137
+gannet_cfr_fast,max_delays_ns,10.6782
+gannet_cfr_fast,period_ns,0.678168
+gannet_cfr_fast,power_mw,56.691
+gannet_cfr_fast,setup_slack_ns,0.027019
+gannet_cfr_fast,synth_cells,40001
+gannet_cfr_fast,timed_endpoints,37371
+gannet_cfr_fast,wire_length_um,377164
 gannet_cfr_last_symbol,bench_latency_cycles,170246
 gannet_cfr_last_symbol,bench_stall_cycles,265
 gannet_cfr_last_symbol,bench_symbol_cycles,68007
