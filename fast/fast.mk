@@ -136,7 +136,7 @@ fast-equiv: $(FAST_BUILD)/6_detail_place.odb
 	        print(' '.join(sorted(files, key=lambda f: not f.endswith('_pkg.sv'))))")"
 
 # Sign-off checks that need only the grade's sources, and those of the placed layout
-fast-function: $(FAST_SRC)/design.json
+fast-function: $(FAST_SYNTH)
 	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench,equiv --out build/signoff-fast-function
 
 fast-early: $(FAST_BUILD)/6_detail_place.odb
