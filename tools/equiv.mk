@@ -42,7 +42,8 @@ equiv: $(EQUIV_NET) tools/equiv_job.yaml
 	    -o $$real/in/ref.v --findings $$real/in/findings.txt $(abspath $(FLOW_RTL)) > $$real/ref.log 2>&1 \
 	    || { cat $$real/ref.log; exit 1; }; \
 	echo "equiv: copying the netlist without $(EQUIV_SCAN_OUT), and the synthesis stages"; \
-	sed -e '/^ *$(EQUIV_SCAN_OUT),$$/d' -e 's/^ output\( \[[0-9]*:0\]\)* $(EQUIV_SCAN_OUT);$$/ wire\1 $(EQUIV_SCAN_OUT);/' \
+	sed -e '/^ *$(EQUIV_SCAN_OUT),$$/d' -e 's/, *$(EQUIV_SCAN_OUT));$$/);/' \
+	    -e 's/^ *output\( \[[0-9]*:0\]\)* $(EQUIV_SCAN_OUT);$$/ wire\1 $(EQUIV_SCAN_OUT);/' \
 	    $(EQUIV_NET) > $$real/in/net.v || exit 1; \
 	cp -r $(EQUIV_STAGES) $$real/in/stages || exit 1; \
 	sed -e "s|@TOP@|$(FLOW_DESIGN)|" -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@TAP@|$(EQUIV_TAP)|" \
