@@ -69,7 +69,7 @@ ci: model-test cases-check bench bench-lanes2 bench-probes lanes3-refused xcheck
 # The speed grade's sources, bench runs and placed layout
 .PHONY: fast-ci
 fast-ci: fast-faults-check fast-cases-check fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-bench-probes fast-function \
-    fast-check-floorplan fast-early
+    fast-equiv-synth fast-check-floorplan fast-early
 
 # Whole sign-off of the final layout, then the project's own checks on it
 FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def

@@ -126,18 +126,23 @@ $(foreach corner,$(FLOW_VIEW_CORNERS),$(FAST_HANDOFF)/shift/$(FLOW_DESIGN)_$(cor
 
 fast-handoff-shift: $(foreach corner,$(FLOW_VIEW_CORNERS),$(FAST_HANDOFF)/shift/$(FLOW_DESIGN)_$(corner).lib)
 
-# Equivalence of the placed netlist with the grade's RTL
-.PHONY: fast-equiv fast-early fast-check-floorplan own-checks-fast fast-check-access fast-landing-drop check-models-fast \
-    views-2.0 fast-function
+# Equivalence with the grade's RTL, of the synthesized netlist and of the placed one
+.PHONY: fast-equiv fast-equiv-synth fast-early fast-check-floorplan own-checks-fast fast-check-access fast-landing-drop \
+    check-models-fast views-2.0 fast-function
+FAST_RTL_LIST = $$($(PYTHON) -c "import json; files = json.load(open('$(FAST_SRC)/design.json'))['files']; \
+    print(' '.join(sorted(files, key=lambda f: not f.endswith('_pkg.sv'))))")
+
+fast-equiv-synth: $(FAST_SYNTH)
+	$(MAKE) equiv EQUIV_NET=$(FAST_SYNTH) EQUIV_STAGES=$(FAST_BUILD)/synth/stages EQUIV_DIR=$(FAST_BUILD)/equiv_synth \
+	    FLOW_RTL="$(FAST_RTL_LIST)"
+
 fast-equiv: $(FAST_BUILD)/6_detail_place.odb
 	$(MAKE) equiv EQUIV_LAYOUT=$(FAST_BUILD)/6_detail_place EQUIV_PLACED_NET=$(FAST_BUILD)/netlist/6_detail_place.v \
-	    EQUIV_STAGES=$(FAST_BUILD)/synth/stages EQUIV_DIR=$(FAST_BUILD)/equiv \
-	    FLOW_RTL="$$($(PYTHON) -c "import json; files = json.load(open('$(FAST_SRC)/design.json'))['files']; \
-	        print(' '.join(sorted(files, key=lambda f: not f.endswith('_pkg.sv'))))")"
+	    EQUIV_STAGES=$(FAST_BUILD)/synth/stages EQUIV_DIR=$(FAST_BUILD)/equiv FLOW_RTL="$(FAST_RTL_LIST)"
 
 # Sign-off checks that need only the grade's sources, and those of the placed layout
-fast-function: $(FAST_SYNTH)
-	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench,equiv --out build/signoff-fast-function
+fast-function: $(FAST_SRC)/design.json
+	$(SIGNOFF) run $(FAST_CONFIG) --only lock,design,bench --out build/signoff-fast-function
 
 fast-early: $(FAST_BUILD)/6_detail_place.odb
 	$(SIGNOFF) run $(FAST_CONFIG) --early $(FAST_BUILD)/6_detail_place.def --out build/signoff-fast-early
