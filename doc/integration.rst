@@ -39,12 +39,16 @@ these:
 - ``views/2.0`` holds the abstract, the timing models of both modes for SS, TT
   and FF (``shift/`` for the shift mode), the netlist, the parasitics and the
   constraints of both modes as the block was signed off. The kit has one set
-  of extraction rules, so ``gannet_cfr.spef`` serves every corner.
+  of extraction rules, so ``gannet_cfr.spef`` serves every corner. The
+  models were written from the grade's constraints at 678.168 ps, without the
+  port drivers, one corner a session, and the model check compared 4,500 of
+  their arcs with the routed block, none beyond its bound (largest 4.3 ps).
 - Inside the block, setup keeps +27.0 ps of slack at SS and hold +9.1 ps at FF on
   the sign-off timer (r28).
-- The block draws 56.69 mW at the typical corner, with the specification's
-  macro power scaled by 1.2 (3.6 mW for each 256x128 macro, 0.6 mW for the
-  32x46). Its own static drop is 4.8 mV on ``VDD`` and 5.0 mV on ``VSS``. Two
+- The block draws 56.69 mW at the typical corner on the workload (release
+  1.3: 41.05 mW), with the specification's macro power scaled by 1.2 (3.6 mW
+  for each 256x128 macro, 0.6 mW for the 32x46). This is an estimate, since
+  the SRAMs have typical views only. Its own static drop is 4.8 mV on ``VDD`` and 5.0 mV on ``VSS``. Two
   M5 strap pairs were added inside the block, at x 90.0 and 106.95 um, away
   from the keep-out and the corridor, and the M9 pins did not change.
 - The monitor keeps release 1.3's allowance of 1.6 mA a rail, drawn evenly

@@ -619,8 +619,12 @@ clock period of 678.168 ps. Its own runs stand beside it.
      - Two lanes, ``+case=smoke2``
    * - ``make fast-bench-probes``
      - The hazard probes bound into the grade's design
+   * - ``make fast-equiv-synth``
+     - The synthesized netlist proved equal to the grade's RTL with
+       ``test_mode`` and ``scan_en`` held low (in CI)
    * - ``make fast-equiv``
-     - The placed netlist against the grade's RTL
+     - The placed netlist against the grade's RTL. The checker reached no
+       verdict in 180 s or 900 s, so this target fails and stays out of CI.
    * - ``make own-checks-fast``
      - Floorplan with the chains balanced within one flop for each clock,
        scan shift, unknown outputs, the stall report over the stall register
