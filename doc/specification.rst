@@ -873,7 +873,9 @@ iteration gains about 6 cycles at its ends, within the 100 cycles per
 iteration that the bound allows for gaps, the first scale and the pipeline
 ends, and a symbol 4 more. The queue output register takes one peak out of
 the queue early, so the stall is shorter than in release 1.1. The bound of
-69,264 cycles therefore still holds.
+69,264 cycles therefore still holds. With Q = 4 and C = 12 the stall of an iteration stays at
+most 293 cycles, as in release 1.1, because the excess's new stages lie
+outside its loop of micro-rotations.
 
 .. list-table::
    :header-rows: 1
