@@ -269,6 +269,16 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 18,840
      - 47,400
+   * - r29
+     - 63ff1e8
+     - releases 1.0 to 1.3 and 2.0, clean clone
+     - 0 (+27.0 slack)
+     - 0
+     - +9.1
+     - 0
+     - 0 router, 0 KLayout
+     - 18,840
+     - 47,400
 
 Records
 -------
@@ -301,6 +311,7 @@ Records
 - ``r26_grade_layout.rst``: the grade's first layout and sign-off, with the faults missed and the drop east of the buffers.
 - ``r27_grade_grid.rst``: the grade with a strap pair east of the buffers, and the landing drop 0.02 mV over on ``VSS``.
 - ``r28_grade_release_layout.rst``: the grade's layout with both strap pairs, signed off.
+- ``r29_release_2_0.rst``: releases 1.0 to 1.3 and 2.0 rebuilt and signed off from a clean clone.
 - ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13), of r16
   (``gannet_cfr_last_symbol``), of r19 (``gannet_cfr_low_power``), of r22
   (``gannet_cfr_monitor_access``) and of r28 (``gannet_cfr_fast``), written by the sign-off command's
