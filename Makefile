@@ -69,7 +69,14 @@ ci: model-test cases-check bench bench-lanes2 bench-probes lanes3-refused xcheck
 # The speed grade's sources, bench runs and placed layout
 .PHONY: fast-ci
 fast-ci: fast-faults-check fast-cases-check fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-bench-probes fast-function \
-    fast-equiv-synth fast-check-floorplan fast-early
+    fast-equiv-stitched fast-check-floorplan fast-early
+
+# The grade's netlist after global placement and chain stitching, before the clock gate copies, proved equal to its
+# RTL, as release 1.0's placed netlist is
+.PHONY: fast-equiv-stitched
+fast-equiv-stitched: $(FAST_BUILD)/5_scan_stitch.odb
+	$(MAKE) equiv EQUIV_LAYOUT=$(FAST_BUILD)/5_scan_stitch EQUIV_PLACED_NET=$(FAST_BUILD)/netlist/5_scan_stitch.v \
+	    EQUIV_STAGES=$(FAST_BUILD)/synth/stages EQUIV_DIR=$(FAST_BUILD)/equiv_stitched FLOW_RTL="$(FAST_RTL_LIST)"
 
 # Whole sign-off of the final layout, then the project's own checks on it
 FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def
