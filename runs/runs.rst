@@ -279,6 +279,16 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 18,840
      - 47,400
+   * - r30
+     - 1d0de36
+     - release 2.0 rebuilt, power and area tables
+     - 0 (+23.2 slack, flow's timer)
+     - 0
+     -
+     - 0
+     - 0 router
+     - 18,840
+     - 47,400
 
 Records
 -------
@@ -312,6 +322,7 @@ Records
 - ``r27_grade_grid.rst``: the grade with a strap pair east of the buffers, and the landing drop 0.02 mV over on ``VSS``.
 - ``r28_grade_release_layout.rst``: the grade's layout with both strap pairs, signed off.
 - ``r29_release_2_0.rst``: releases 1.0 to 1.3 and 2.0 rebuilt and signed off from a clean clone.
+- ``r30_area_baseline.rst``: release 2.0's cell area, registers, register slack and power by unit and class, and the goals of release 2.1.
 - ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13), of r16
   (``gannet_cfr_last_symbol``), of r19 (``gannet_cfr_low_power``), of r22
   (``gannet_cfr_monitor_access``) and of r28 (``gannet_cfr_fast``), written by the sign-off command's

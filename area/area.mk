@@ -1,0 +1,106 @@
+# Release 2.1: the speed grade with a smaller netlist, built by the grade's rules with its own build folder,
+# sources, synthesis settings and layout settings
+
+AREA_BUILD ?= build/fast_area
+AREA_PATCHES ?= fast/rtl.patch $(wildcard area/rtl.patch)
+AREA_SETTINGS := fast/settings.tcl fast/corridor.tcl fast/landings.tcl area/settings.tcl
+AREA_CONFIG := signoff/gannet_cfr_fast_area.toml
+AREA_ENV = BUILD_DIR=$(abspath $(AREA_BUILD)) FLOW_GRADE=$(abspath area/settings.tcl) MONITOR_CORRIDOR='$(MA_CORRIDOR)'
+AREA_MAKE = $(MAKE) $(if $(AREA_KEEP_SRC),-o $(AREA_BUILD)/src/design.json) FAST_BUILD=$(AREA_BUILD) FAST_PATCHES="$(AREA_PATCHES)" FAST_SETTINGS="$(AREA_SETTINGS)" \
+    FAST_ENV="$(AREA_ENV)" FLOW_SYNTH="$(FLOW_SYNTH_AREA)" FAST_CONFIG=$(AREA_CONFIG) \
+    FAST_IR_DIR=build/signoff/gannet_cfr_fast_area/ir
+
+# The release's synthesis script is a prerequisite of its netlist too
+$(AREA_BUILD)/synth/$(FLOW_DESIGN).v: tools/synth_area.tcl
+
+# Sources, synthesis, layout stages, views and the grade's checks, each run as the grade's target in its own folder
+AREA_STEPS := src synth floorplan place cts global-route route final handoff handoff-shift timing flow-slack \
+    bench bench-48 bench-dense bench-lanes2 bench-probes cases-check check-floorplan check-access landing-drop \
+    equiv-stitched equiv-synth
+.PHONY: $(addprefix area-,$(AREA_STEPS)) own-checks-area check-models-area
+$(addprefix area-,$(AREA_STEPS)):
+	$(AREA_MAKE) fast-$(patsubst area-%,%,$@)
+
+check-models-area:
+	$(AREA_MAKE) check-models-fast
+
+own-checks-area:
+	$(AREA_MAKE) own-checks-fast
+
+# Sign-off checks that need only the release's sources, and those of its placed layout
+.PHONY: area-function area-early
+area-function: area-src
+	$(SIGNOFF) run $(AREA_CONFIG) --only lock,design,bench --out build/signoff-area-function
+
+area-early: area-place
+	$(SIGNOFF) run $(AREA_CONFIG) --early $(AREA_BUILD)/6_detail_place.def --out build/signoff-area-early
+
+# The grade's RTL faults and those that it inherited, moved onto the release's sources, and a check that the
+# committed copies equal what the generator gives
+AREA_FAULTS := $(sort $(wildcard fast/faults/*.patch fast/faults/inherited/*.patch))
+.PHONY: area-faults area-faults-check
+area-faults: area-src area/move_faults.py
+	rm -rf area/faults
+	$(PYTHON) area/move_faults.py $(AREA_FAULTS) --src $(AREA_BUILD)/src --out area/faults
+
+area-faults-check: area-src area/move_faults.py
+	rm -rf $(AREA_BUILD)/faults-check
+	$(PYTHON) area/move_faults.py $(AREA_FAULTS) --src $(AREA_BUILD)/src --out $(AREA_BUILD)/faults-check
+	diff -r -q $(AREA_BUILD)/faults-check area/faults
+	@echo "area-faults: area/faults matches its generator"
+
+# Copy the hand-off views that the sign-off compares with the build, one parasitics file for every corner
+.PHONY: views-2.1
+views-2.1: area-handoff area-handoff-shift
+	cmp $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_SS.spef $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_FF.spef
+	cmp $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_SS.spef $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_TT.spef
+	rm -rf views/2.1
+	mkdir -p views/2.1/shift
+	cp $(AREA_BUILD)/handoff/$(FLOW_DESIGN).lef $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_*.lib \
+	    $(AREA_BUILD)/handoff/$(FLOW_DESIGN).v $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_func.sdc \
+	    $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_shift.sdc views/2.1/
+	cp $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_SS.spef views/2.1/$(FLOW_DESIGN).spef
+	cp $(AREA_BUILD)/handoff/shift/$(FLOW_DESIGN)_*.lib views/2.1/shift/
+
+# Cell area by unit and class and registers by group, of the synthesized netlist and of the routed one
+.PHONY: area-report
+area-report: area-final
+	$(PYTHON) area/unit_area.py $(AREA_BUILD)/synth/$(FLOW_DESIGN).v --out $(AREA_BUILD)/area/synth
+	$(PYTHON) area/unit_area.py $(AREA_BUILD)/final/$(FLOW_DESIGN).v --out $(AREA_BUILD)/area/final
+
+# Starting utilization against the specification's 53%, and the routed figure against release 2.0's less the
+# points that the starting figure fell
+AREA_GOAL_START := 53.0
+AREA_BEFORE := 56.7 61.7
+.PHONY: area-check-utilization
+area-check-utilization: area-final
+	$(PYTHON) area/check_utilization.py --floorplan-log $(AREA_BUILD)/logs/1_floorplan.log \
+	    --routed-def $(AREA_BUILD)/final/$(FLOW_DESIGN).def --goal $(AREA_GOAL_START) --before $(AREA_BEFORE)
+
+# Cell area, register slack and power of a layout folder by unit, class and register group. Power needs the
+# folder's sign-off power table.
+AREA_TABLE_DIR ?= build/area_base
+AREA_TABLE_LAYOUT ?= $(FAST_BUILD)
+AREA_TABLE_POWER ?= build/signoff-fast-power/power/instances.tsv
+AREA_TABLE_SETTINGS ?= fast/settings.tcl
+AREA_MACRO_MW := fakeram_256x128=3.6 fakeram_32x46=0.6
+.PHONY: area-tables
+area-tables:
+	@mkdir -p $(AREA_TABLE_DIR)
+	$(PYTHON) area/unit_area.py $(AREA_TABLE_LAYOUT)/synth/$(FLOW_DESIGN).v --out $(AREA_TABLE_DIR)/synth
+	$(PYTHON) area/unit_area.py $(AREA_TABLE_LAYOUT)/final/$(FLOW_DESIGN).v --out $(AREA_TABLE_DIR)/final
+	BUILD_DIR=$(abspath $(AREA_TABLE_LAYOUT)) FLOW_GRADE=$(abspath $(AREA_TABLE_SETTINGS)) \
+	    SLACK_ODB=$(abspath $(AREA_TABLE_LAYOUT))/12_final.odb SLACK_SDC=$(abspath $(FAST_SDC)) SLACK_CORNER=SS \
+	    SLACK_CHECK=max SLACK_SPEF=$(abspath $(AREA_TABLE_LAYOUT))/final/$(FLOW_DESIGN)_SS.spef SLACK_PROPAGATED=1 \
+	    SLACK_OUT=$(abspath $(AREA_TABLE_DIR))/register_slack_SS.tsv $(FLOW_PNR) area/register_slack.tcl \
+	    > $(AREA_TABLE_DIR)/register_slack_SS.log 2>&1 || { tail -5 $(AREA_TABLE_DIR)/register_slack_SS.log; exit 1; }
+	$(PYTHON) area/group_slack.py $(AREA_TABLE_DIR)/register_slack_SS.tsv --period-ps 678.168 \
+	    --out $(AREA_TABLE_DIR)/group_slack_SS.tsv > /dev/null
+	$(PYTHON) area/power_units.py $(AREA_TABLE_LAYOUT)/final/$(FLOW_DESIGN).v $(AREA_TABLE_POWER) \
+	    --macro-mw $(AREA_MACRO_MW) --out $(AREA_TABLE_DIR)/power_units.tsv
+
+# Release 2.0's tables, from its own build and a power run of its sign-off
+.PHONY: area-baseline
+area-baseline: fast-final
+	$(SIGNOFF) run $(FAST_CONFIG) --only power --out build/signoff-fast-power
+	$(MAKE) area-tables
