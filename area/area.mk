@@ -104,3 +104,30 @@ area-tables:
 area-baseline: fast-final
 	$(SIGNOFF) run $(FAST_CONFIG) --only power --out build/signoff-fast-power
 	$(MAKE) area-tables
+
+# The release's apply lane and scan against the grade's, cycle by cycle on random stimulus: the lane on any
+# sequence, the scan on scans as the sequencer runs them
+AREA_COMPARE := $(AREA_BUILD)/compare
+.PHONY: area-compare
+area-compare: area-src fast-src
+	rm -rf $(AREA_COMPARE)
+	mkdir -p $(AREA_COMPARE)
+	sed 's/^module cfr_apply_lane/module grade_apply_lane/' $(FAST_SRC)/rtl/cfr_apply_lane.sv \
+	    > $(AREA_COMPARE)/grade_apply_lane.sv
+	sed 's/^module cfr_scan/module grade_scan/' $(FAST_SRC)/rtl/cfr_scan.sv > $(AREA_COMPARE)/grade_scan.sv
+	$(SIM_RUN) area/tb/lane_compare.sv $(AREA_COMPARE)/grade_apply_lane.sv $(AREA_BUILD)/src/rtl/cfr_apply_lane.sv \
+	    --top lane_compare --seed 1 > $(AREA_COMPARE)/lane.log 2>&1 || { tail -15 $(AREA_COMPARE)/lane.log; exit 1; }
+	@tail -1 $(AREA_COMPARE)/lane.log
+	$(SIM_RUN) area/tb/scan_compare.sv $(AREA_COMPARE)/grade_scan.sv $(AREA_BUILD)/src/rtl/cfr_scan.sv \
+	    --top scan_compare --seed 1 > $(AREA_COMPARE)/scan.log 2>&1 || { tail -15 $(AREA_COMPARE)/scan.log; exit 1; }
+	@tail -1 $(AREA_COMPARE)/scan.log
+
+# Starts and thresholds at random cycles inside a scan must trip the scan's protocol assertions
+.PHONY: area-compare-anytime
+area-compare-anytime: area-compare
+	$(SIM_RUN) area/tb/scan_compare.sv $(AREA_COMPARE)/grade_scan.sv $(AREA_BUILD)/src/rtl/cfr_scan.sv \
+	    --top scan_compare --seed 1 +anytime > $(AREA_COMPARE)/anytime.log 2>&1; \
+	status=$$?; grep -c "iteration start with a scan in flight" $(AREA_COMPARE)/anytime.log \
+	    | sed 's/^/scan-compare +anytime: start assertion fired /'; \
+	grep -q "iteration start with a scan in flight" $(AREA_COMPARE)/anytime.log && [ $$status -ne 0 ] \
+	    || { echo "scan-compare +anytime: the protocol assertions did not fire"; exit 1; }
