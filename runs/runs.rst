@@ -324,6 +324,7 @@ Records
 - ``r29_release_2_0.rst``: releases 1.0 to 1.3 and 2.0 rebuilt and signed off from a clean clone.
 - ``r30_area_baseline.rst``: release 2.0's cell area, registers, register slack and power by unit and class, and the goals of release 2.1.
 - ``r31_area_lanes.rst``: attempt 1, the apply lanes' products in radix-4 digits and carry-save rows.
+- ``r32_area_scan.rst``: attempt 2, the scan's squares as column sums of the squaring rows.
 - ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13), of r16
   (``gannet_cfr_last_symbol``), of r19 (``gannet_cfr_low_power``), of r22
   (``gannet_cfr_monitor_access``) and of r28 (``gannet_cfr_fast``), written by the sign-off command's
