@@ -34,9 +34,9 @@ set_register_policy keep
 set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-# Release 2.1's settings, release 2.0's until an attempt changes them
+# Release 2.1's settings: high effort, which keeps the better of a high and a medium build
 set_layout_estimate -figures {leak_price 0.3}
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # Write netlist and reports
 write_netlist -flat $out_dir/gannet_cfr.v
