@@ -289,6 +289,36 @@ that involves an SRAM pin is an estimate.
      - 0 router
      - 18,840
      - 47,400
+   * - r31
+     - 7c6ada7
+     - release 2.1 attempt 1, routed
+     - 0 (+21.9 slack, flow's timer)
+     - 0
+     - +9.1
+     - 0
+     - 0 router
+     - 18,156
+     - 43,242
+   * - r32
+     - ea72194
+     - release 2.1 attempt 2, routed
+     - 0 (+24.1 slack, flow's timer)
+     - 0
+     - +9.8
+     - 0
+     - 0 router
+     - 17,802
+     - 41,574
+   * - r33
+     - @R33@
+     - release 2.1 attempt 3, routed
+     - 0 (+22.4 slack, flow's timer)
+     - 0
+     - +10.6
+     - 0
+     - 0 router
+     - 17,579
+     - 39,410
 
 Records
 -------
@@ -325,6 +355,7 @@ Records
 - ``r30_area_baseline.rst``: release 2.0's cell area, registers, register slack and power by unit and class, and the goals of release 2.1.
 - ``r31_area_lanes.rst``: attempt 1, the apply lanes' products in radix-4 digits and carry-save rows.
 - ``r32_area_scan.rst``: attempt 2, the scan's squares as column sums of the squaring rows.
+- ``r33_area_delay.rst``: attempt 3, the scan's delay stage moved to its outputs and synthesis at high effort; the best, at 53.7%.
 - ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13), of r16
   (``gannet_cfr_last_symbol``), of r19 (``gannet_cfr_low_power``), of r22
   (``gannet_cfr_monitor_access``) and of r28 (``gannet_cfr_fast``), written by the sign-off command's
