@@ -310,7 +310,7 @@ that involves an SRAM pin is an estimate.
      - 17,802
      - 41,574
    * - r33
-     - @R33@
+     - 73bf7d2
      - release 2.1 attempt 3, routed
      - 0 (+22.4 slack, flow's timer)
      - 0
