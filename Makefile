@@ -14,6 +14,7 @@ include monitor/monitor.mk
 include fast/fast.mk
 include fast/bench.mk
 include area/area.mk
+-include area/mutants.mk
 
 .PHONY: all model-test cases-check bench bench-lanes2 bench-probes lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report check-models views
 
@@ -65,12 +66,17 @@ check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	$(PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/6_detail_place.def --chains
 
 ci: model-test cases-check bench bench-lanes2 bench-probes lanes3-refused xcheck-rtl function place check-floorplan scan-shift xcheck equiv early \
-    eco-function fast-ci
+    eco-function fast-ci area-ci
 
 # The speed grade's sources, bench runs and placed layout
 .PHONY: fast-ci
 fast-ci: fast-faults-check fast-cases-check fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-bench-probes fast-function \
     fast-equiv-stitched fast-check-floorplan fast-early
+
+# Release 2.1's sources against the grade's, its bench runs and its placed layout
+.PHONY: area-ci
+area-ci: area-faults-check area-compare area-compare-anytime area-bench area-bench-48 area-bench-dense area-bench-lanes2 \
+    area-bench-probes area-function area-equiv-stitched area-check-floorplan area-early
 
 # The grade's netlist after global placement and chain stitching, before the clock gate copies, proved equal to its
 # RTL, as release 1.0's placed netlist is
@@ -83,16 +89,20 @@ fast-equiv-stitched: $(FAST_BUILD)/5_scan_stitch.odb
 FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def
 
 # Release 1.0 first, then release 1.1, the ECO on its layout, release 1.2, the recovery on that, release 1.3,
-# the monitor corridor on release 1.2's layout, and release 2.0, the speed grade's own layout; each sign-off
-# empties only its own folder
+# the monitor corridor on release 1.2's layout, release 2.0, the speed grade's own layout, and release 2.1, the
+# grade with a smaller netlist; each sign-off empties only its own folder. Release 2.1's starting utilization is
+# reported and, where it misses, listed in signoff/pending.
 signoff: final handoff handoff-shift eco-final eco-handoff eco-handoff-shift lp-final lp-handoff lp-handoff-shift \
-    ma-final ma-handoff ma-handoff-shift fast-final fast-handoff fast-handoff-shift
+    ma-final ma-handoff ma-handoff-shift fast-final fast-handoff fast-handoff-shift area-final area-handoff \
+    area-handoff-shift
 	$(SIGNOFF) run $(CONFIG); first=$$?; $(MAKE) own-checks || exit 1; \
 	$(SIGNOFF) run $(ECO_CONFIG); second=$$?; $(MAKE) own-checks-eco || exit 1; \
 	$(SIGNOFF) run $(LP_CONFIG); third=$$?; $(MAKE) own-checks-lp || exit 1; \
 	$(SIGNOFF) run $(MA_CONFIG); fourth=$$?; $(MAKE) own-checks-ma || exit 1; \
 	$(SIGNOFF) run $(FAST_CONFIG); fifth=$$?; $(MAKE) own-checks-fast || exit 1; \
-	exit $$(( first || second || third || fourth || fifth ))
+	$(SIGNOFF) run $(AREA_CONFIG); sixth=$$?; $(MAKE) own-checks-area || exit 1; \
+	$(MAKE) area-check-utilization || echo "signoff: release 2.1's starting utilization is listed in signoff/pending"; \
+	exit $$(( first || second || third || fourth || fifth || sixth ))
 
 own-checks: final
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --chains

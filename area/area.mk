@@ -36,8 +36,10 @@ area-early: area-place
 	$(SIGNOFF) run $(AREA_CONFIG) --early $(AREA_BUILD)/6_detail_place.def --out build/signoff-area-early
 
 # The grade's RTL faults and those that it inherited, moved onto the release's sources, and a check that the
-# committed copies equal what the generator gives
-AREA_FAULTS := $(sort $(wildcard fast/faults/*.patch fast/faults/inherited/*.patch))
+# committed copies equal what the generator gives. The late window fault is left out, because the release's scan
+# pushes through an output register: area/own_faults holds it, written for that scan.
+AREA_FAULTS := $(sort $(filter-out fast/faults/inherited/late_window_dropped.patch, \
+    $(wildcard fast/faults/*.patch fast/faults/inherited/*.patch)))
 .PHONY: area-faults area-faults-check
 area-faults: area-src area/move_faults.py
 	rm -rf area/faults

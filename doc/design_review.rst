@@ -515,3 +515,100 @@ they are sound, and each is judged by the sign-off instead.
      - The abstract equals ``views/1.3/gannet_cfr.lef`` (sign-off
        ``rebuilt``) and the access check passes on the new layout (r28)
      - closed
+
+Area recovery of the grade (release 2.1)
+----------------------------------------
+
+The plan for release 2.1, release 2.0 with a smaller netlist, was reviewed in
+the same way and changed for each finding below. The review reported no fault
+in the drop-in abstract, the corridor and landings, the drop with the
+monitor's current or the power accounting. That is not a finding that they
+are sound, and each is judged by the sign-off and the own checks instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 27 23 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - A synthesis or gate-group change made for release 2.1 in the grade's
+       script or settings changes release 2.0's netlist and views, and a
+       synthesis change moves release 1.0's database, so every release fails
+       ``rebuilt``. Free registers would merge the stall copies.
+     - serious
+     - Release 2.1 has its own synthesis script (``tools/synth_area.tcl``)
+       and settings file (``area/settings.tcl``), read through the flow's
+       settings hook that only its build sets. The grade's script, settings
+       and ``fast/`` stay unchanged, and registers stay kept.
+     - With release 2.0's settings the release's build gave release 2.0's
+       netlist byte for byte (r30). Releases 1.0 to 2.0 rebuilt with their
+       layouts byte for byte and signed off in the release run (r35). Fault
+       ``stall_copy_broken`` fails on the release's sources (r34)
+     - closed
+   * - G2
+     - At the floorplan the registers are plain flops and the gate copies
+       are missing, so a change that moves area into placement repair meets a
+       floorplan goal while the routed area stays.
+     - serious
+     - Starting utilization is measured at the floorplan as before, and the
+       routed figure must fall from 61.7% by at least as many points
+       (``make area-check-utilization``, goal ``cell_area_um2`` at most
+       6,338 µm²).
+     - Both figures in the baseline and in every attempt (r30 to r33). The
+       release: 53.7% starting, 57.6% routed against 58.7%, 6,205.6 µm² of
+       cells (r34)
+     - closed
+   * - G3
+     - Merging a register joins its two stages' logic, so two halves with
+       +100 ps each come to about −300 ps, and every grade stage was added for
+       a failing path.
+     - serious
+     - A register goes only where its two slacks added exceed the period less
+       the flop's times by 5% of the period. The cut falls on release 1.1's
+       arithmetic, and each change names the row of the baseline that called
+       for it.
+     - The slack of every register group (r30): no arithmetic stage passes
+       the rule. No stage was merged. The attempts rebuilt the lanes' and the
+       scan's arithmetic (r31, r32) and moved a pure delay (r33)
+     - closed
+   * - G4
+     - The apply path's only pure delay is the write pad, and removing it
+       gives an even L, which the grade's elaboration refuses.
+     - minor
+     - L stays odd wherever it changes, with the elaboration check, the gap
+       rule and the two-lane L derived again.
+     - L stays 5: no change touched the apply path's latency, and the lanes'
+       pipeline kept its stages (r31). Faults ``even_latency`` and
+       ``even_latency_unchecked`` fail on the release's sources (r34)
+     - closed
+   * - G5
+     - Judged at placement alone, an attempt misses what the tree takes (up
+       to 15 ps in release 2.0's baseline) and the stall's enables.
+     - minor
+     - Each attempt is judged placed and after the tree with the gate copies,
+       at SS and FF, before routing.
+     - The records r31 to r33, with the stall's enables after the tree
+     - closed
+   * - G6
+     - At 48 cycles a sample the latency is at least 204,288 cycles, above
+       the 176,648 that the plan applied to every run.
+     - minor
+     - The latency limit is 176,648 cycles at 40 cycles a sample and
+       211,976 at 48.
+     - ``make area-bench`` 170,246 cycles against 176,648 and ``make
+       area-bench-48`` 204,294 against 211,976 (r34)
+     - closed
+   * - G7
+     - Any positive setup slack passed, while any change that cost margin
+       was refused, which every downsizing does.
+     - minor
+     - Setup at SS at least 13.6 ps, 2% of the period, on the sign-off timer
+       and on the flow's own timer with joint input timing, hold positive at
+       FF on both. A change is refused only when it breaks an invariant.
+     - Sign-off timer +28.5 ps setup at SS and +10.1 ps hold at FF, flow's timer with joint input timing +22.4 ps and +10.6 ps (r34)
+     - closed

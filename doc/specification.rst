@@ -905,3 +905,120 @@ six landings are found over the keep-out after the grid is built. The grade's
 netlist needs more area than release 1.0's. Starting utilization is 56.7%
 against the 53% of the outline's sizing, because the added stages bring 1,984
 registers and 19% more cell area. The outline is kept and the miss is listed.
+
+Area recovery of the grade
+--------------------------
+
+Release 2.1 is release 2.0 with a smaller netlist. Clock, function, cycle
+timing, pins, outline, keep-out, corridor, landings and abstract are release
+2.0's, and it drops in for releases 1.3 and 2.0. Its RTL is the grade's with
+``area/rtl.patch`` applied on top, it synthesizes with its own script at high
+effort, and it is laid out by release 1.0's flow with the grade's settings,
+read through its own settings file (``area/``).
+
+Area budget
+~~~~~~~~~~~
+
+The core is 191.7 x 159.3 µm, 30,538 µm², and the nine macros take
+11,303.9 µm². At 53% the standard cells may take 4,881 µm² at the floorplan,
+where they are counted on the synthesized netlist before the scan flops and
+the gate copies. Release 2.0 has 6,002.8 µm² there (r30), so 1,122 µm² had to
+go. The grade's stages were each added for a failing path, so the cut falls on
+the arithmetic that every sample needs. The apply lanes and the scan held
+3,362 µm², most of it in their multipliers and the registers between their
+stages. Routed, the cells may take 58.0% of the core with the taps, 6,338 µm²
+of standard cells, which is release 2.0's 61.7% less the 3.7 points that the
+starting figure must fall.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Unit
+     - Change
+     - Floorplan area (µm²)
+     - Registers
+   * - Apply lanes
+     - The coefficient register holds radix-4 digits of both parts. The first
+       product stage forms the twelve digit multiples of each sum in one's
+       complement with their increments and the rounding constant, and
+       reduces the thirteen rows to two in carry-save form. The next stage
+       adds them and keeps the rounded bits.
+     - 1,992.3 to 1,437.4
+     - 2,112 to 1,184
+   * - Scan
+     - Each half's square is summed from its squaring rows in two column
+       groups, then I² + Q² in the second stage. The delay that the third
+       stage held is moved past the window, onto the pushes and the finish.
+     - 1,369.8 to 1,075.2
+     - 2,086 to 1,424
+   * - All
+     - Synthesis at high effort
+     - about 100 less
+     -
+
+Bit-exactness
+~~~~~~~~~~~~~
+
+Radix-4 digits d\ :sub:`k` ∈ {−2, −1, 0, 1, 2} of a 12-bit coefficient c
+give c = Σ d\ :sub:`k` 4\ :sup:`k` over six digits, also for −2048, and
+negating every digit negates c, which gives the conjugated Q part without a
+13-bit negation. Each row is a scale times a digit in one's complement, and
+the row's increment sits in a free low bit of the next row, so the thirteen
+rows add to a c − b d + 512 (and b c + a d + 512) exactly modulo
+2\ :sup:`29`. Bits 28 to 10 of that sum are the rounded product of release
+2.0, and the subtract and saturate are unchanged.
+
+A 16-bit half v with sign s and the other bits w, each inverted when s is set,
+has v² = w² + s (2w + 1). w² is the sum of one row per bit w\ :sub:`i`, with
+its square at bit 2i and its products with the higher bits at bits
+i + j + 1. The column sums are exact, and I² + Q² is at most
+2\ :sup:`31`, so every square equals release 2.0's.
+
+The scan's third stage only held values for a cycle. Moved past the window,
+it keeps every path's logic and the scan's latency. The window state is
+cleared at an iteration start, which now meets the data a cycle earlier, so
+the move holds because the sequencer starts an iteration only with no scan in
+flight and changes the threshold only at that start, ten or more cycles before
+the first comparison. Two assertions in the scan check both in every
+simulation.
+
+Pipeline of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Stage
+     - Apply lane, release 2.0
+     - Apply lane, release 2.1
+     - Scan, release 2.1
+   * - 1
+     - coefficient copies
+     - coefficient digits
+     - samples (unchanged)
+   * - 2
+     - twelve nibble products
+     - two carry-save rows for each sum
+     - column sums of I² and Q²
+   * - 3
+     - four products
+     - rounded sums
+     - I² + Q²
+   * - 4
+     - rounded sums
+     - rounded sums, held
+     - comparisons (unchanged)
+   * - 5
+     - differences
+     - differences
+     - window, then the peak outputs a cycle later
+
+L stays 5, so the elaboration check, the gap rule and the two-lane L of 7 are
+release 2.0's, and the cycle counts of every bench run equal release 2.0's.
+The stall copies, the gate copies, the clocks of each stage and the cycle
+budget are release 2.0's.

@@ -685,3 +685,77 @@ than its credits, so a single extra credit no longer overflows it.
 The sign-off command checks the rest: the bench on the RTL and on both
 netlists, coverage, mutants, equivalence, crossings, timing, layout, power,
 IR drop, DRC and LVS.
+
+Release 2.1
+-----------
+
+Release 2.1 runs the same bench on its own sources (``build/fast_area/src``,
+the grade's with ``area/rtl.patch``) at the grade's clock, and its runs match
+the grade's one for one (``make area-bench``, ``area-bench-48``,
+``area-bench-dense``, ``area-bench-lanes2`` and ``area-bench-probes``). Its
+cycle figures equal release 2.0's in every run, because no change moves a
+cycle. Two benches compare the changed units with the grade's, cycle by
+cycle, on random stimulus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Run
+   * - ``make area-compare``
+     - The release's apply lane against the grade's for 400,000 cycles of
+       random scales, coefficients, conjugation, samples and scale loads,
+       with -32768, 32767, -2048, 2047, -1 and 0 drawn often, and the
+       release's scan against the grade's on 2,000 scans as the sequencer
+       runs them, with extremes and repeated values drawn for ties (16,868
+       peaks). Every output must be equal.
+   * - ``make area-compare-anytime``
+     - The scans again, with iteration starts and threshold changes at
+       random cycles inside them, which the sequencer never does. It passes
+       only if the scan's protocol assertions fire.
+   * - ``make area-equiv-stitched``
+     - The netlist after chain stitching, before the gate copies, proved
+       equal to the release's RTL (in CI)
+   * - ``make area-check-utilization``
+     - Starting utilization against 53.0%, and the routed figure against
+       release 2.0's 61.7% less the points that the starting figure fell
+   * - ``make own-checks-area``
+     - Release 2.0's own checks on the release's final layout
+
+``make area-compare`` fails on a lane whose rounding constant is 1,536 in
+place of 512 (222,712 of 400,000 cycles differ) and on a scan whose squaring
+rows lose their square bits (1,714 differences).
+
+The scan adds two assertions: no scan data, push or finish is in flight at an
+iteration start, and the threshold's square and the window length hold while
+a scan is in flight. The release's move of the scan's delay stage rests on
+both.
+
+The faults of ``signoff/gannet_cfr_fast_area.toml`` are the grade's. ``make
+area-faults`` moves the grade's own faults and the inherited ones onto the
+release's sources into ``area/faults`` (``make area-faults-check`` compares the
+committed copies), except the late window fault, whose line changed with the
+scan's output register and which ``area/own_faults`` holds written anew. Two
+faults of the release's arithmetic stand beside them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fault
+     - Hazard
+     - Caught by
+   * - ``lane_increment_lost``
+     - the increment of the top digit's row lost from the lanes' I sum
+     - every run, ``+case=collisions`` named
+   * - ``square_sign_row_lost``
+     - the row 2w lost from a negative half's square
+     - ``+case=saturation`` and ``+case=table_stall`` only
+   * - ``late_window_dropped``
+     - a window open at sample 2047 never pushed (R4)
+     - ``+case=collisions`` and seven other runs
+
+The square fault is caught by two runs only: a square that is too small for
+negative samples changes a peak only where it decides a window or a
+comparison.

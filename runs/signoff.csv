@@ -31,6 +31,22 @@ gannet_cfr_fast,setup_slack_ns,0.027019
 gannet_cfr_fast,synth_cells,40001
 gannet_cfr_fast,timed_endpoints,37371
 gannet_cfr_fast,wire_length_um,377164
+gannet_cfr_fast_area,bench_latency_cycles,170246
+gannet_cfr_fast_area,bench_stall_cycles,221
+gannet_cfr_fast_area,bench_symbol_cycles,67974
+gannet_cfr_fast_area,cell_area_um2,6205.64
+gannet_cfr_fast_area,core_area_um2,30537.8
+gannet_cfr_fast_area,die_area_um2,31492.8
+gannet_cfr_fast_area,excepted_endpoints,4700
+gannet_cfr_fast_area,exceptions,16
+gannet_cfr_fast_area,hold_slack_ns,0.010139
+gannet_cfr_fast_area,max_delays_ns,10.6782
+gannet_cfr_fast_area,period_ns,0.678168
+gannet_cfr_fast_area,power_mw,52.6156
+gannet_cfr_fast_area,setup_slack_ns,0.028491
+gannet_cfr_fast_area,synth_cells,33891
+gannet_cfr_fast_area,timed_endpoints,30483
+gannet_cfr_fast_area,wire_length_um,344208
 gannet_cfr_last_symbol,bench_latency_cycles,170246
 gannet_cfr_last_symbol,bench_stall_cycles,265
 gannet_cfr_last_symbol,bench_symbol_cycles,68007

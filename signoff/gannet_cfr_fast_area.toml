@@ -188,9 +188,9 @@ fails = "bench:run/case=workload,gap=39,figures"
 patch = "area/faults/cut_takes_engine_buffer.patch"
 fails = "bench:run/case=framing"
 
-# R4: window still open at sample 2047 never pushed
+# R4: window still open at sample 2047 never pushed, written for the release's scan
 [[fault]]
-patch = "area/faults/late_window_dropped.patch"
+patch = "area/own_faults/late_window_dropped.patch"
 fails = "bench:run/case=collisions"
 
 # R7: ITERATIONS above the limit accepted
@@ -247,6 +247,17 @@ fails = "bench:run/case=bypass"
 [[fault]]
 patch = "area/faults/last_symbol_at_start.patch"
 fails = "bench:run/case=refill_gaps,gap=0,race"
+
+# Faults of the release's arithmetic
+# The increment of the top digit's row lost from the I sum of the apply lanes
+[[fault]]
+patch = "area/own_faults/lane_increment_lost.patch"
+fails = "bench:run/case=collisions"
+
+# The row 2w of a negative half lost from the scan's squares
+[[fault]]
+patch = "area/own_faults/square_sign_row_lost.patch"
+fails = "bench:run/case=saturation"
 
 # Faults of the own checks, each damaging the copy's built files in place
 # A register left off its chain, which the scan shift must see
