@@ -133,3 +133,11 @@ area-compare-anytime: area-compare
 	    | sed 's/^/scan-compare +anytime: start assertion fired /'; \
 	grep -q "iteration start with a scan in flight" $(AREA_COMPARE)/anytime.log && [ $$status -ne 0 ] \
 	    || { echo "scan-compare +anytime: the protocol assertions did not fire"; exit 1; }
+
+# Picture of release 2.1's cells and macros with the keep-out, the corridor and the landings, committed in runs/
+.PHONY: area-picture
+area-picture:
+	$(AREA_MAKE) $(AREA_BUILD)/final/$(FLOW_DESIGN)_monitor.png
+
+runs/layout_2_1.png: area-picture
+	convert $(AREA_BUILD)/final/$(FLOW_DESIGN)_monitor.png -resize 400x -colors 48 -strip $@

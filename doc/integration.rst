@@ -10,7 +10,43 @@ specification. Every measured figure here comes from the routed layout of run
 r11 (commit ae4961d), which passed the whole sign-off, except those of the
 shift-mode timing models and the model check, which come from run r15 on the
 release 1.0 layout, and those of releases 1.1, 1.2 and 1.3 below, which come
-from runs r16, r19 and r22, and those of release 2.0, which come from run r28.
+from runs r16, r19 and r22, and those of releases 2.0 and 2.1, which come from
+runs r28 and r34.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a smaller netlist. For the chip nothing
+changes but the views: the clock, the port budgets, the function, every cycle
+figure, the outline, the pins, the keep-out, the corridor and the landings are
+release 2.0's, and ``views/2.1/gannet_cfr.lef`` equals
+``views/1.3/gannet_cfr.lef`` line for line. Replace release 1.3 or 2.0 by it
+without any change to the floorplan, the routing or the supply.
+
+- Take the timing models, netlist, parasitics and constraints from
+  ``views/2.1``. They were written as release 2.0's were, one corner a
+  session, and the model check compared 4,500 of their arcs with the routed
+  block, none beyond its bound (largest 4.2 ps).
+- The clock tree paths that the models give at SS, 0 ps slew, are ``clk``
+  154.79 to 188.01 ps (release 2.0: 163.31 to 201.12 ps) and ``pclk`` 111.81
+  to 119.48 ps (109.49 to 115.23 ps). Balance the chip's tree to
+  ``views/2.1``.
+- Inside the block, setup keeps +28.5 ps of slack at SS and hold +10.1 ps at
+  FF on the sign-off timer, and +22.4 ps and +10.6 ps on the layout flow's
+  timer with joint input timing.
+- The block draws 52.62 mW at the typical corner on the workload, against
+  56.69 mW for release 2.0, with the same scaled macro power. Without the
+  SRAMs, counted once at the specification's figure, the logic draws
+  17.75 mW against 21.82 mW. For eight blocks that is 32.6 mW less. These are
+  estimates, since the SRAMs have typical views only.
+- Its own static drop is 4.4 mV on each rail (release 2.0: 4.8 mV on ``VDD``
+  and 5.0 mV on ``VSS``). With the monitor's 1.6 mA a rail drawn evenly along
+  the landings the block's share is 5.2 mV on ``VDD`` and 5.3 mV on ``VSS``
+  against 6.3 mV, so the allowance of release 1.3 holds with more margin. A
+  single tap stays limited to 0.3 mA.
+- The scan chains keep their ports and clocks: seven chains of 977 or 978
+  flops on ``clk`` and one of 94 on ``pclk``, so patterns made for release 2.0
+  do not fit.
 
 Release 2.0
 -----------

@@ -319,6 +319,16 @@ that involves an SRAM pin is an estimate.
      - 0 router
      - 17,579
      - 39,410
+   * - r34
+     - 0af29f5
+     - release 2.1, sign-off
+     - 0 (+28.5 slack)
+     - 0
+     - +10.1
+     - 0
+     - 0 router, 0 KLayout
+     - 17,579
+     - 39,401
 
 Records
 -------
@@ -356,7 +366,8 @@ Records
 - ``r31_area_lanes.rst``: attempt 1, the apply lanes' products in radix-4 digits and carry-save rows.
 - ``r32_area_scan.rst``: attempt 2, the scan's squares as column sums of the squaring rows.
 - ``r33_area_delay.rst``: attempt 3, the scan's delay stage moved to its outputs and synthesis at high effort; the best, at 53.7%.
+- ``r34_area_release_layout.rst``: release 2.1's layout, its sign-off, own checks and figures against release 2.0's.
 - ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13), of r16
   (``gannet_cfr_last_symbol``), of r19 (``gannet_cfr_low_power``), of r22
-  (``gannet_cfr_monitor_access``) and of r28 (``gannet_cfr_fast``), written by the sign-off command's
-  ``--record``.
+  (``gannet_cfr_monitor_access``), of r28 (``gannet_cfr_fast``) and of r34 (``gannet_cfr_fast_area``),
+  written by the sign-off command's ``--record``.
