@@ -14,7 +14,7 @@ include monitor/monitor.mk
 include fast/fast.mk
 include fast/bench.mk
 include area/area.mk
--include area/mutants.mk
+include area/mutants.mk
 
 .PHONY: all model-test cases-check bench bench-lanes2 bench-probes lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report check-models views
 

@@ -141,3 +141,25 @@ area-picture:
 
 runs/layout_2_1.png: area-picture
 	convert $(AREA_BUILD)/final/$(FLOW_DESIGN)_monitor.png -resize 400x -colors 48 -strip $@
+
+# Mutants of the lines that area/rtl.patch adds, run through the bench as the grade's are, then every survivor
+# through the lane and scan comparisons; survivors that neither catches are accepted with a reason
+AREA_MUTANTS := $(AREA_BUILD)/mutants
+AREA_MUTANTS_ACCEPTED := area/mutants_area_accepted.toml
+.PHONY: area-mutants area-mutants-compare
+area-mutants: SIM_CACHE = {cache}
+area-mutants: SIM_THREADS = 1
+area-mutants: area-src area/mutate_grade.py $(AREA_MUTANTS_ACCEPTED) $(FAST_MUTANT_RUNS)
+	taskset -c $(FAST_MUTANTS_CPUS) $(PYTHON) area/mutate_grade.py --patch area/rtl.patch --src $(AREA_BUILD)/src \
+	    --sim "$(SIM_RUN)" --period-ns $(FAST_PERIOD_NS) --runs $(FAST_MUTANT_RUNS) --accepted $(AREA_MUTANTS_ACCEPTED) \
+	    --figure-limits $(FAST_SYMBOL_LIMIT),$(FAST_LATENCY_SAMPLES),$(FAST_LATENCY_CYCLES) \
+	    --elaboration "APPLY_LATENCY must be odd" --out $(AREA_MUTANTS) --parallel $(FAST_MUTANTS_PARALLEL)
+	$(MAKE) area-mutants-compare
+
+# The survivors that the accepted table gives as caught by the comparisons must still be caught
+area-mutants-compare: SIM_CACHE = {cache}
+area-mutants-compare: SIM_THREADS = 1
+area-mutants-compare: fast-src area/compare_survivors.py
+	$(PYTHON) area/compare_survivors.py --mutants $(AREA_MUTANTS) --src $(AREA_BUILD)/src --grade $(FAST_SRC) \
+	    --sim "$(SIM_RUN)" --out $(AREA_BUILD)/mutants_compare --parallel $(FAST_MUTANTS_PARALLEL) \
+	    --accepted $(AREA_MUTANTS_ACCEPTED)

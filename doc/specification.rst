@@ -1020,5 +1020,6 @@ Pipeline of release 2.1
 
 L stays 5, so the elaboration check, the gap rule and the two-lane L of 7 are
 release 2.0's, and the cycle counts of every bench run equal release 2.0's.
-The stall copies, the gate copies, the clocks of each stage and the cycle
-budget are release 2.0's.
+The stall copies, the clocks of each stage and the cycle budget are release
+2.0's. The engine's gates are copied for each group of up to 16 registers as in
+release 2.0, which gives 296 copies for the release's 6,939 registers.

@@ -686,6 +686,293 @@ The sign-off command checks the rest: the bench on the RTL and on both
 netlists, coverage, mutants, equivalence, crossings, timing, layout, power,
 IR drop, DRC and LVS.
 
+Mutants of the speed grade's change
+-----------------------------------
+
+``make fast-mutants`` mutates exactly the RTL lines that ``fast/rtl.patch``
+adds, each in a fresh copy of ``build/fast/src``, and runs the grade's bench on
+each mutant at the grade's clock of 0.678168 ns. The runs of ``tb/runs.txt``
+come first, then those of ``area/mutants_fast_runs.txt``, and a mutant stops at
+its first failing run. A mutant is caught when a run fails, hangs for 60 s,
+trips one of the grade's assertions, or reports figures above the limits that
+``make fast-bench`` checks (70,000 engine cycles a symbol, and 4416 samples
+plus 8 cycles of latency). A build that the sequencer's own check of
+``APPLY_LATENCY`` refuses also counts as caught. Before the mutants, every run
+must pass on the unmutated copy.
+
+The results go to ``build/fast/mutants``. ``mutants.csv`` gives each mutant's
+line, verdict and first failing run, ``summary.txt`` the counts, survivors and
+what each added line gave, and ``diffs/`` and ``runs/`` the change and logs of
+each mutant. The target fails when a run fails on the unmutated copy, or when a
+mutant survives or can't be built without an entry in
+``area/mutants_fast_accepted.toml``. Each entry gives a class (equivalent,
+slower, not reached or not built) and a reason argued from the RTL. To run a
+few mutants again, give their numbers in ``FAST_MUTANTS_ONLY``.
+
+Release 1.1's ``eco/mutate_patch.py`` can't serve the grade's patch. Its rules
+cover only the line forms of the ``LAST_SYMBOL`` change, and it stops at the
+first line of the grade's patch that it can't place (a signed declaration in
+``cfr_apply_lane.sv``). It also runs the bench at the default clock, without
+defines or probes. ``area/mutate_grade.py`` reuses its reading of the patch and
+its preparation of a copy, and adds rules for the grade's line forms.
+
+Three mutants run side by side with one simulator thread each. The
+simulator's builds run several threads of their own, so the target pins the
+campaign to the four cores of ``FAST_MUTANTS_CPUS`` (``0-3``).
+
+Mutants
+~~~~~~~
+
+Declarations, port connections, comments, block heads and ends carry no
+mutant, because a signal is mutated where it is loaded or read. The simulation
+checks (the ``ifndef SYNTHESIS`` blocks, ``always_ff`` blocks of assertions
+alone and the sequencer's elaboration check) carry none either, because a
+weaker check can't fail on a design that meets it. Of the 666 added lines, 116
+are declarations, 111 comments, 75 block structure, 40 checks and 19 port
+connections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Kind
+     - Mutants
+     - Change
+   * - register bit
+     - 603
+     - Bit 0 and the top bit of each register that an added line loads,
+       stuck at 0, stuck at 1 or inverted in every added assignment
+   * - lost reset
+     - 16
+     - Added reset assignment removed
+   * - reset value
+     - 16
+     - Added reset constant changed by one
+   * - signal bit
+     - 12
+     - Bit 0 and the top bit of a plain combinational copy stuck or inverted
+   * - guard
+     - 91
+     - Each added ``if`` condition inverted, stuck at 1 or stuck at 0, and
+       each of its terms inverted or dropped
+   * - logic term
+     - 124
+     - Each term of a one-bit ``assign`` or blocking assignment inverted or
+       dropped
+   * - ternary
+     - 30
+     - Each choice inverted, stuck at 1 or stuck at 0
+   * - operator
+     - 173
+     - ``+`` and ``-``, ``&`` and ``|``, ``&&`` and ``||``, ``==`` and
+       ``!=`` swapped, ``<`` to ``<=`` and back, shifts reversed
+   * - negation
+     - 30
+     - ``!``, ``~`` or unary ``-`` removed
+   * - constant
+     - 240
+     - Each constant one up and one down (a one-bit constant inverted),
+       including parameters, the arctangent tables and loop bounds
+   * - index
+     - 263
+     - Each constant select one up or down within the declared range, each
+       bound of a part-select moved by one, each indexed part-select's base
+       moved by one
+
+Cast widths, replication counts and loop variables are not mutated. All 1598
+mutants were run, so no sample rule was needed.
+
+Runs
+~~~~
+
+The twelve runs of ``tb/runs.txt`` caught 1217 mutants. The seven runs of
+``area/mutants_fast_runs.txt`` caught 50 more. The first five are the runs of
+``make fast-bench-lanes2``, ``fast-bench-probes``, ``fast-bench-48`` and
+``fast-bench-dense``. The last two were added for the survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 66 12
+
+   * - Added run
+     - Caught
+   * - ``--define GANNET_LANES=2 +case=smoke2``
+     - 41
+   * - ``--probes +case=table_stall +gap=0 +probe_min_stall_table1_writes=10``
+     - 2
+   * - ``--probes +case=refill_gaps +gap=0 +probe_min_refill_waits=100``
+     - 0
+   * - ``+case=workload +gap=47 +figures``
+     - 0
+   * - ``--cases fast/cases +case=dense +gap=39 +figures``
+     - 0
+   * - ``--define GANNET_LANES=2 +case=collisions``
+     - 4
+   * - ``+case=workload +gap=0 +bp=5``
+     - 3
+
+The two-lane runs reach the sequencer's two-lane gap rule and scan position,
+the probe run the buffer macros' enable in a stalled cycle, and the run at full
+ingress rate the output stage's skid register. Nineteen more runs caught no
+survivor and were left out. They were the workload at ``+gap=0`` alone and
+with ``+bp=200`` and ``+bp=1000``, smoke, collisions, saturation and framing at
+``+gap=0`` with ``+bp`` of 2 to 300, the framing, saturation, bypass and
+core-reset cases and ``smoke2 +gap=0 +bp=5`` on two lanes,
+``+case=collisions +race``, the core reset at ``+reset_beat=6000``, and the APB
+reset at ``+gap=0``. The runs with ``+bp`` of 100 or more were tried on the
+ingress and egress survivors only.
+
+Results
+~~~~~~~
+
+The figures below come from one run of ``make fast-mutants`` on 4e14f3b. It
+took 39 minutes (2343 s) for 1598 mutants and averaged 3.6 busy cores. The
+target passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 16 14
+
+   * - Kind
+     - Mutants
+     - Caught
+     - By added runs
+     - Accepted
+   * - register bit
+     - 603
+     - 494
+     - 0
+     - 109
+   * - lost reset
+     - 16
+     - 6
+     - 0
+     - 10
+   * - reset value
+     - 16
+     - 3
+     - 0
+     - 13
+   * - signal bit
+     - 12
+     - 12
+     - 0
+     - 0
+   * - guard
+     - 91
+     - 75
+     - 1
+     - 16
+   * - logic term
+     - 124
+     - 99
+     - 12
+     - 25
+   * - ternary
+     - 30
+     - 28
+     - 4
+     - 2
+   * - operator
+     - 173
+     - 147
+     - 11
+     - 26
+   * - negation
+     - 30
+     - 30
+     - 1
+     - 0
+   * - constant
+     - 240
+     - 176
+     - 5
+     - 64
+   * - index
+     - 263
+     - 197
+     - 16
+     - 66
+   * - total
+     - 1598
+     - 1267
+     - 50
+     - 331
+
+The workload run caught most (1038), then ``+case=smoke +bp=200`` (75),
+``smoke2`` on two lanes (41), ``table_stall`` (28), ``config_live`` (23),
+``collisions`` (22) and ``saturation`` (16). Three mutants of the ingress
+block failed first on the workload's figure limits, one of which nothing else
+catches, and two were refused by the latency check at elaboration. With the
+twelve runs alone and without the figure limits, 1216 were caught and 381
+survived.
+
+Survivors
+~~~~~~~~~
+
+Each survivor is listed with its reason in
+``area/mutants_fast_accepted.toml``. The table sums them by class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Class
+     - Mutants
+     - Reasons
+   * - equivalent
+     - 160
+     - Bits that a value's range keeps at 0 or that a narrower register cuts
+       off (47), loads that nothing reads before the next load (47), resets
+       whose value is reloaded before use (19), equal copies of the stall and
+       of the lanes' coefficients (14), position bits below the lane number
+       (12), parameter defaults that an instance overrides (9), gap counters
+       with the same comparisons (7), symbol numbers of 140 and above that the
+       engine skips (3), one credit that the skid register absorbs (2)
+   * - not reached
+     - 140
+     - Thresholds other than the cases' multiples of four below 0x8000 (54),
+       sample powers that tie or nearly tie (27), carries into the kept bits
+       of the gain compensation (22), angles beyond pi (14), peaks with I or Q
+       of 0 or -1 (10), angle changes of one unit (6), the stall check's margin
+       (2), ``s_axis_tvalid`` in the first cycle after reset (2), the
+       sequencer's clock gate at power-up (1), a scan without peaks (1), a
+       two-lane launch at an odd gap (1)
+   * - slower
+     - 30
+     - A stricter launch rule (13), ready held low one or two credits
+       earlier or in more cycles (12), the stall held until the next pop (3),
+       one more cycle through the store (1), the gap count wrapping (1)
+   * - not built
+     - 1
+     - ``WRITE_PAD`` of 0, which is not legal SystemVerilog
+
+The equivalent and slower survivors rest on arguments from the RTL, not on a
+proof. The 140 that are not reached are gaps of the bench, not of the design.
+No run argument can reach them. Most need cases with other thresholds, powers
+or peak positions. Three of them are faults that a real design would show:
+``ingress_ready`` with a reset value of 1 (or none) would take a beat that
+``s_axis_tready`` did not accept if ``s_axis_tvalid`` were high in the first
+cycle after reset, and the sequencer's gate without ``rst`` would leave the
+sequencer unreset in hardware that powers up in ``IDLE``. The four-state
+simulator resets it all the same, because it treats the unknown enable at
+power-up as a clock edge.
+
+Bad inputs
+~~~~~~~~~~
+
+With an accepted table that lacks the entry for the lanes' coefficient copies,
+the target fails on those four survivors::
+
+   make fast-mutants FAST_MUTANTS_ACCEPTED=<table without that entry> \
+       FAST_MUTANTS=<other folder> FAST_MUTANTS_ONLY="2 35 36 37 38"
+
+   mutate: FAIL, 4 survivors not accepted, 0 mutants not built (.../summary.txt)
+     not accepted: cfr_apply_lane.sv:61 real_part[0] to real_part[1]
+     not accepted: cfr_apply_lane.sv:62 imag_part[0] to imag_part[1]
+     not accepted: cfr_apply_lane.sv:63 imag_part[1] to imag_part[0]
+     not accepted: cfr_apply_lane.sv:64 real_part[1] to real_part[0]
+
 Release 2.1
 -----------
 
@@ -759,3 +1046,54 @@ faults of the release's arithmetic stand beside them:
 The square fault is caught by two runs only: a square that is too small for
 negative samples changes a peak only where it decides a window or a
 comparison.
+
+Mutants of the release 2.1 change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make area-mutants`` mutates exactly the lines that ``area/rtl.patch`` adds, as
+the grade's and release 1.1's changes are mutated, and runs the release's bench
+on each mutant until a run fails. Every survivor then runs through the lane or
+scan comparison against the grade's unit (``make area-mutants-compare``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Outcome
+     - Apply lane
+     - Scan
+     - Total
+     - Share
+   * - Mutants
+     - 220
+     - 153
+     - 373
+     - 100%
+   * - Caught by the bench
+     - 196
+     - 121
+     - 317
+     - 85.0%
+   * - Caught by the comparison with the grade's unit
+     - 4
+     - 24
+     - 28
+     - 7.5%
+   * - Equivalent, with a reason in ``area/mutants_area_accepted.toml``
+     - 20
+     - 8
+     - 28
+     - 7.5%
+
+The first comparison bench caught 16 of the 56 survivors. Its scans then gained
+four kinds of samples that the bench's cases hardly reach (tiny values beside a
+tiny threshold, values next to the threshold, -32768 in both halves beside a
+threshold whose square needs bit 31, and a shared I with small Q, whose squares
+differ in the low half only), and it caught 28. The other 28 change no output:
+bit 0 of the carry-save sum, which no carry leaves, indices and widths that
+fall outside a vector, bit 31 of a square that only 2\ :sup:`31` sets, the
+reset of the two output registers, and the position bit that the lane's number
+replaces. Among the bench's survivors that the comparison caught are the
+lane's mutants of the top digit's increment in the Q part: they change an
+output only where bits 9 and 11 of a Q coefficient differ, and no bench run
+showed a difference.

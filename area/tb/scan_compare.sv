@@ -57,14 +57,35 @@ module scan_compare;
     .finish          (finish)
   );
 
-  // Draw extremes and repeated values often, so that ties between lanes and windows occur
-  function automatic logic [15:0] draw16();
-    case ($urandom % 8)
-      0: return 16'h8000;
-      1: return 16'h7fff;
-      2, 3: return palette[$urandom % 8];
-      4: return 16'($urandom % 64);
-      default: return 16'($urandom);
+  // Draw extremes and repeated values often, so that ties between lanes and windows occur. Each scan also takes one
+  // of five kinds of samples: any, tiny ones beside a tiny threshold, ones near the threshold, -32768 in both
+  // halves beside a threshold whose square needs bit 31, and a shared I with small Q, whose squares differ in the
+  // low half only.
+  int kind;
+
+  function automatic logic [15:0] draw16(input int half);
+    case (kind)
+      1: return 16'($signed($urandom % 9) - 4);
+      2: return (half == 0) ? threshold + 16'($urandom % 3) - 16'd1 : 16'($urandom % 2);
+      3: return ($urandom % 2) ? 16'h8000 : 16'($urandom);
+      4: return (half == 0) ? palette[0] : 16'($urandom % 16);
+      default: begin
+        case ($urandom % 8)
+          0: return 16'h8000;
+          1: return 16'h7fff;
+          2, 3: return palette[$urandom % 8];
+          4: return 16'($urandom % 64);
+          default: return 16'($urandom);
+        endcase
+      end
+    endcase
+  endfunction
+
+  function automatic logic [15:0] draw_threshold();
+    case (kind)
+      1: return 16'($urandom % 4);
+      3: return 16'(46341 + $urandom % 19000);
+      default: return ($urandom % 4 == 0) ? 16'($urandom) : 16'($urandom % 4096);
     endcase
   endfunction
 
@@ -106,10 +127,11 @@ module scan_compare;
     repeat (3) step();
     rst = 1'b0;
     for (int scan = 0; scan < SCANS; scan++) begin
+      kind = $urandom % 5;
       iteration_start = 1'b1;
       step();
       iteration_start = 1'b0;
-      threshold = ($urandom % 4 == 0) ? 16'($urandom) : 16'($urandom % 4096);
+      threshold = draw_threshold();
       if ($urandom % 4 == 0) begin
         window = 7'(1 + $urandom % 100);
       end
@@ -118,7 +140,7 @@ module scan_compare;
       for (int word = 0; word < 1 + $urandom % 300; ) begin
         scan_valid = ($urandom % 4) != 0;
         for (int half = 0; half < 8; half++) begin
-          scan_samples[16 * half +: 16] = draw16();
+          scan_samples[16 * half +: 16] = draw16(half % 2);
         end
         step();
         if (scan_valid) begin
