@@ -995,8 +995,11 @@ cycle, on random stimulus:
        random scales, coefficients, conjugation, samples and scale loads,
        with -32768, 32767, -2048, 2047, -1 and 0 drawn often, and the
        release's scan against the grade's on 2,000 scans as the sequencer
-       runs them, with extremes and repeated values drawn for ties (16,868
-       peaks). Every output must be equal.
+       runs them, each with one of five kinds of samples: any, with extremes
+       and repeated values for ties, tiny values beside a tiny threshold,
+       values next to the threshold, -32768 in both halves beside a large
+       threshold, and a shared I with small Q (13,082 peaks). Every output
+       must be equal.
    * - ``make area-compare-anytime``
      - The scans again, with iteration starts and threshold changes at
        random cycles inside them, which the sequencer never does. It passes
@@ -1012,7 +1015,7 @@ cycle, on random stimulus:
 
 ``make area-compare`` fails on a lane whose rounding constant is 1,536 in
 place of 512 (222,712 of 400,000 cycles differ) and on a scan whose squaring
-rows lose their square bits (1,714 differences).
+rows lose their square bits (6,059 differences).
 
 The scan adds two assertions: no scan data, push or finish is in flight at an
 iteration start, and the threshold's square and the window length hold while

@@ -124,5 +124,6 @@ The sign-off's mutants check passed with three survivors that it notes:
 ``table_request`` stuck at 1 in ``table_done`` (known since release 1.0), a
 term of the sequencer's gap rule stuck at 0, and bit 6 of ``half_square``
 stuck at 0 in the scan's low-half comparison between lanes, which no bench
-run sees. ``make area-compare`` catches that mutant, with one difference in 2,000
-scans.
+run sees. ``make area-compare`` caught that mutant with one difference in 2,000
+scans, and with 518 once its scans gained the kinds of samples of the
+release's mutant campaign (``doc/verification.rst``).
