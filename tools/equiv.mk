@@ -57,3 +57,12 @@ equiv: $(EQUIV_NET) tools/equiv_job.yaml
 # Register-paired comparison for the functional ECO
 ECO_COMPARE_SCRIPT := tools/eco_compare.py
 ECO_COMPARE = $(PYTHON) $(ECO_COMPARE_SCRIPT) --threads 4 --wall 900 $(addprefix --lib ,$(EQUIV_LIBS))
+
+# The checker seen to refuse a bad netlist: passes only where the check ran to a report whose verdict is not
+# EQUIVALENT (NOT EQUIVALENT, or INCONCLUSIVE, which the equiv target fails too)
+.PHONY: equiv-refused
+equiv-refused:
+	@if $(MAKE) equiv; then echo "equiv-refused: $(EQUIV_NET) was proved equal to the RTL"; exit 1; fi
+	@$(PYTHON) -c "import json, sys; report = json.load(open('$(EQUIV_DIR)/report.json')); \
+	    print('equiv-refused: verdict', report['verdict'] + ':', report.get('why', '')); \
+	    sys.exit(report['verdict'] == 'EQUIVALENT')"
