@@ -71,12 +71,13 @@ ci: model-test cases-check bench bench-lanes2 bench-probes lanes3-refused xcheck
 # The speed grade's sources, bench runs and placed layout
 .PHONY: fast-ci
 fast-ci: fast-faults-check fast-cases-check fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-bench-probes fast-function \
-    fast-equiv-stitched fast-check-floorplan fast-early
+    fast-equiv-stitched fast-equiv-merged fast-check-floorplan fast-early
 
 # Release 2.1's sources against the grade's, its bench runs and its placed layout
 .PHONY: area-ci
 area-ci: area-faults-check area-compare area-compare-anytime area-bench area-bench-48 area-bench-dense area-bench-lanes2 \
-    area-bench-probes area-function area-equiv-stitched area-check-floorplan area-early
+    area-bench-probes area-function area-equiv-stitched area-equiv-merged area-equiv-merged-fault area-check-floorplan \
+    area-early
 
 # The grade's netlist after global placement and chain stitching, before the clock gate copies, proved equal to its
 # RTL, as release 1.0's placed netlist is
@@ -84,6 +85,54 @@ area-ci: area-faults-check area-compare area-compare-anytime area-bench area-ben
 fast-equiv-stitched: $(FAST_BUILD)/5_scan_stitch.odb
 	$(MAKE) equiv EQUIV_LAYOUT=$(FAST_BUILD)/5_scan_stitch EQUIV_PLACED_NET=$(FAST_BUILD)/netlist/5_scan_stitch.v \
 	    EQUIV_STAGES=$(FAST_BUILD)/synth/stages EQUIV_DIR=$(FAST_BUILD)/equiv_stitched FLOW_RTL="$(FAST_RTL_LIST)"
+
+# The grade's placed netlist, with the clock gate copies merged back by scripts/merge_gate_copies.tcl (gate inputs
+# moved to their canonical nets through buffers, inverter pairs and repair's copies of a driver, gates of one cell
+# with equal inputs joined), proved equal to its RTL. The merge changes no register's clock, enable or data, so the
+# proof holds for the placed netlist with the copies; scripts/check_cell_functions.py checks the cell functions
+# that the merge assumes against the kit's Liberty.
+MERGE_GATES := ^ICG
+MERGE_BUFFERS := ^(BUF|HB)
+MERGE_INVERTERS := ^INV
+MERGE_LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
+merge_copies = MERGE_DEF=$(abspath $(1)) MERGE_VERILOG=$(abspath $(2)).part MERGE_GATES='$(MERGE_GATES)' \
+    MERGE_BUFFERS='$(MERGE_BUFFERS)' MERGE_INVERTERS='$(MERGE_INVERTERS)' \
+    $(FLOW_PNR) scripts/merge_gate_copies.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }; \
+    grep -h "^Connected\|^Merged\|^Joined\|^Renamed\|^Removed" $(2).log; \
+    $(PYTHON) scripts/check_cell_functions.py --lib-dir $(MERGE_LIB_DIR) --buffers '$(MERGE_BUFFERS)' \
+        --inverters '$(MERGE_INVERTERS)' $(2).log || exit 1; \
+    mv $(2).part $(2)
+
+%/netlist/6_detail_place_merged.v: %/6_detail_place.odb scripts/merge_gate_copies.tcl scripts/check_cell_functions.py
+	@mkdir -p $(@D)
+	@$(call merge_copies,$*/6_detail_place.def,$@)
+
+.PHONY: fast-equiv-merged area-equiv-merged fast-equiv-merged-fault area-equiv-merged-fault
+fast-equiv-merged: $(FAST_BUILD)/netlist/6_detail_place_merged.v
+	$(MAKE) equiv EQUIV_NET=$< EQUIV_STAGES=$(FAST_BUILD)/synth/stages EQUIV_DIR=$(FAST_BUILD)/equiv_merged \
+	    FLOW_RTL="$(FAST_RTL_LIST)"
+
+area-equiv-merged:
+	$(AREA_MAKE) fast-equiv-merged
+
+# The merged proof seen to fail: release 2.1's placed layout with one copy of the fetch gate on the apply gate's
+# enable, which the merge then joins to the apply gate
+fast-equiv-merged-fault: $(FAST_BUILD)/6_detail_place.odb scripts/fault_gate_copy.tcl scripts/merge_gate_copies.tcl \
+    scripts/check_cell_functions.py
+	rm -rf $(FAST_BUILD)/merge_fault
+	mkdir -p $(FAST_BUILD)/merge_fault
+	FAULT_DEF=$(abspath $(FAST_BUILD)/6_detail_place.def) \
+	    FAULT_OUT=$(abspath $(FAST_BUILD)/merge_fault/6_detail_place.def) \
+	    FAULT_COPY=u_engine.u_fetch_gate.u_icg_leaf1 FAULT_FROM=u_engine.u_apply_gate.u_icg_leaf0 \
+	    $(FLOW_PNR) scripts/fault_gate_copy.tcl > $(FAST_BUILD)/merge_fault/fault.log 2>&1 \
+	    || { tail -20 $(FAST_BUILD)/merge_fault/fault.log; exit 1; }
+	grep -h "^Fault:" $(FAST_BUILD)/merge_fault/fault.log
+	@$(call merge_copies,$(FAST_BUILD)/merge_fault/6_detail_place.def,$(FAST_BUILD)/merge_fault/merged.v)
+	$(MAKE) equiv-refused EQUIV_NET=$(FAST_BUILD)/merge_fault/merged.v EQUIV_STAGES=$(FAST_BUILD)/synth/stages \
+	    EQUIV_DIR=$(FAST_BUILD)/merge_fault/equiv FLOW_RTL="$(FAST_RTL_LIST)"
+
+area-equiv-merged-fault:
+	$(AREA_MAKE) fast-equiv-merged-fault
 
 # Whole sign-off of the final layout, then the project's own checks on it
 FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def

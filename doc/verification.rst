@@ -625,11 +625,39 @@ clock period of 678.168 ps. Its own runs stand beside it.
    * - ``make fast-equiv``
      - The placed netlist against the grade's RTL. The checker reached no
        verdict in 180 s or 900 s, so this target fails and stays out of CI.
+   * - ``make fast-equiv-merged``
+     - The placed netlist with its clock gate copies merged back
+       (``scripts/merge_gate_copies.tcl``) proved equal to the grade's RTL
+       (in CI); see below
    * - ``make own-checks-fast``
      - Floorplan with the chains balanced within one flop for each clock,
        scan shift, unknown outputs, the stall report over the stall register
        and its copies at SS and FF, the model check, the access check of
        release 1.3 and the landing drop, on the grade's final layout
+
+The checker reaches no verdict on the placed netlist as laid out, with a copy
+of each stalled engine gate for every group of sixteen neighbouring
+registers. ``scripts/merge_gate_copies.tcl`` rewrites that netlist into one
+that it can prove, by two steps that change no register's clock, enable or
+data: every clock gate input moves to its canonical net (through buffers, a
+pair of inverters in a row, and a cell of the same function with the same
+canonical inputs, which the placer's repair makes when it copies an enable's
+driver), and gates of one cell type with the same three input nets are
+joined into the first by name, which takes the name of the gate that was
+copied. Registers, macros and the logic ahead of their data pins stay as
+placed. ``scripts/check_cell_functions.py`` reads the kit's slow Liberty of
+the three threshold flavours and fails where a cell that the buffer or
+inverter pattern names has another function, or where a pair of cells that
+the merge joined differ on any input; it was seen to fail on a buffer
+pattern that names AND2 cells, an inverter pattern that names NOR2 cells, a
+NAND2 joined with a NOR2 and a cell not in the Liberty. On releases 2.0 and
+2.1 the merge joins 548 and 292 copies back into their four gates, and both
+results prove EQUIVALENT in about 20 s (r36). The merged proof fails on
+release 2.1's placed netlist with one fetch gate copy on the apply gate's
+enable: the checker ends with no proof (INCONCLUSIVE after its 180 s
+budget), and gives no counterexample (``make area-equiv-merged-fault``).
+The argument that the merge keeps the function is written here, not proved
+by a tool.
 
 The grade's RTL adds three simulation assertions: no buffer macro is read and
 written in one cycle, the stall never stays high for more than C cycles
@@ -1007,6 +1035,12 @@ cycle, on random stimulus:
    * - ``make area-equiv-stitched``
      - The netlist after chain stitching, before the gate copies, proved
        equal to the release's RTL (in CI)
+   * - ``make area-equiv-merged``
+     - The placed netlist with its clock gate copies merged back, proved
+       equal to the release's RTL (in CI)
+   * - ``make area-equiv-merged-fault``
+     - The same with one copy of the fetch gate moved onto the apply gate's
+       enable; passes only if the proof fails (in CI)
    * - ``make area-check-utilization``
      - Starting utilization against 53.0%, and the routed figure against
        release 2.0's 61.7% less the points that the starting figure fell
