@@ -637,7 +637,8 @@ clock period of 678.168 ps. Its own runs stand beside it.
 
 The checker reaches no verdict on the placed netlist as laid out, with a copy
 of each stalled engine gate for every group of sixteen neighbouring
-registers. ``scripts/merge_gate_copies.tcl`` rewrites that netlist into one
+registers (``make fast-equiv`` on release 2.0, ``make area-equiv`` on release
+2.1; the row ``grade_placed_equivalence`` of ``signoff/pending``). ``scripts/merge_gate_copies.tcl`` rewrites that netlist into one
 that it can prove, by two steps that change no register's clock, enable or
 data: every clock gate input moves to its canonical net (through buffers, a
 pair of inverters in a row, and a cell of the same function with the same
