@@ -936,6 +936,84 @@ catches, and two were refused by the latency check at elaboration. With the
 twelve runs alone and without the figure limits, 1216 were caught and 381
 survived.
 
+Reach cases
+~~~~~~~~~~~
+
+The campaign above left 140 survivors that no case reached. The last five runs
+of ``area/mutants_fast_runs.txt`` were added for them. They take their cases
+from ``tests/cases/reach``, which ``area/make_reach_cases.py`` writes from the grade's
+model. Each case loads table 0 with a one-tap pulse, 1.0 at offset 0 and zero
+elsewhere, so that each scale is subtracted from its own peak alone. Every
+scale then shows in the output, and the other samples keep their exact powers
+for the compares that follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Case
+     - Samples
+   * - ``reach_even``, ``reach_odd``
+     - One iteration at T = 0x6B5A or 0x5D27, two symbols each. A trigger
+       sample of power exactly T\ :sup:`2`, T\ :sup:`2` + 1, or the bottom or
+       top of the upper half of T\ :sup:`2`, is followed by a larger sample one
+       place later and a still larger one W places later. A trigger over the
+       threshold gives two peaks and one that is not gives one, so a threshold
+       square or a sample power that is off by one changes the output.
+   * - ``reach_high``
+     - Iteration 0 at 0xFFFF, above every sample, finds no peak. It holds
+       samples of power 2\ :sup:`31` and 0x7FFE0002. Iteration 1 at 0x8FFF
+       (bits 0, 1 and 15 set) has the trigger groups of the tie cases, with the
+       nearest powers below and above T\ :sup:`2`.
+   * - ``reach_excess``
+     - 76 peaks in three symbols at T = 0x03EB: on the I and Q axes and at -1
+       from them, just off the negative I axis with vectoring angles above pi,
+       and with vectoring magnitudes or excesses that put the gain product
+       within 16 of a carry into bit 16.
+   * - ``reach_lanes``
+     - Seven symbols at T = 0x03EB. Two samples of one word compete in one
+       window, with powers of the same upper half and low halves on either
+       side of a bit boundary, or equal, in windows opened in lane 0 and in
+       lane 2. In the last symbol a power of 2\ :sup:`31` is followed in its
+       word by a power below 2\ :sup:`16`.
+
+``make fast-reach-cases-check`` regenerates the cases and compares them with
+``tests/cases/reach``, or with the folder in ``FAST_REACH_DIR``. With one digit of a
+line of ``reach_odd/expect.hex`` changed in a copy, the check failed on that
+file. ``make fast-bench-reach`` runs the cases on the grade's sources from a
+copy of the bench, as ``fast-bench-dense`` runs the dense case, and
+``make area-bench-reach`` runs them on release 2.1. Both bench targets are in
+CI and pass, and each takes about 5 s with the check.
+
+A run of ``make fast-mutants`` on the 140 alone, with ``FAST_MUTANTS_ONLY``
+set to their numbers, took 17 minutes. The 24 runs passed on the unmutated
+copy, and 100 of the 140 were caught, all in the reach runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 66 12
+
+   * - Run
+     - Caught
+   * - ``--cases tests/cases/reach +case=reach_even``
+     - 39
+   * - ``--cases tests/cases/reach +case=reach_odd``
+     - 8
+   * - ``--cases tests/cases/reach +case=reach_high``
+     - 23
+   * - ``--cases tests/cases/reach +case=reach_excess``
+     - 19
+   * - ``--cases tests/cases/reach +case=reach_lanes``
+     - 11
+
+They are the 54 threshold mutants, the scan without peaks, 26 of the 27 tie
+mutants, 7 of the 10 quarter turns, 4 of the 14 wrap mutants and 8 of the 22
+carry mutants. Of the 40 left, 36 were shown equivalent and one slower, as the
+next section gives, and three stay not reached. A full run of
+``make fast-mutants`` with the reach runs then took 46 minutes (2758 s) and
+passed. It caught 1367 of the 1598 mutants, 150 of them in the added runs, and
+accepted 231.
+
 Survivors
 ~~~~~~~~~
 
@@ -950,42 +1028,45 @@ Each survivor is listed with its reason in
      - Mutants
      - Reasons
    * - equivalent
-     - 160
+     - 196
      - Bits that a value's range keeps at 0 or that a narrower register cuts
        off (47), loads that nothing reads before the next load (47), resets
        whose value is reloaded before use (19), equal copies of the stall and
-       of the lanes' coefficients (14), position bits below the lane number
-       (12), parameter defaults that an instance overrides (9), gap counters
-       with the same comparisons (7), symbol numbers of 140 and above that the
-       engine skips (3), one credit that the skid register absorbs (2)
+       of the lanes' coefficients (14), parity of the gain products and an
+       excess below the compensation's carry (14), position bits below the lane
+       number (12), wrap branches that no vectoring angle takes or that rotate
+       alike (10), parameter defaults that an instance overrides (9), gap
+       counters with the same comparisons (7), angles that are always even (6),
+       quarter turns that meet after the first micro-rotation (3), symbol
+       numbers of 140 and above that the engine skips (3), one credit that the
+       skid register absorbs (2), a stall check bound that the fixed pop
+       interval never meets (2), bit 31 of a power in the lane compare (1)
    * - not reached
-     - 140
-     - Thresholds other than the cases' multiples of four below 0x8000 (54),
-       sample powers that tie or nearly tie (27), carries into the kept bits
-       of the gain compensation (22), angles beyond pi (14), peaks with I or Q
-       of 0 or -1 (10), angle changes of one unit (6), the stall check's margin
-       (2), ``s_axis_tvalid`` in the first cycle after reset (2), the
-       sequencer's clock gate at power-up (1), a scan without peaks (1), a
-       two-lane launch at an odd gap (1)
+     - 3
+     - ``s_axis_tvalid`` in the first cycle after reset (2), the sequencer's
+       clock gate at power-up (1)
    * - slower
-     - 30
+     - 31
      - A stricter launch rule (13), ready held low one or two credits
        earlier or in more cycles (12), the stall held until the next pop (3),
-       one more cycle through the store (1), the gap count wrapping (1)
+       one more cycle through the store (1), the gap count wrapping (1), a
+       two-lane rule that allows odd gaps but never an earlier launch (1)
    * - not built
      - 1
      - ``WRITE_PAD`` of 0, which is not legal SystemVerilog
 
 The equivalent and slower survivors rest on arguments from the RTL, not on a
-proof. The 140 that are not reached are gaps of the bench, not of the design.
-No run argument can reach them. Most need cases with other thresholds, powers
-or peak positions. Three of them are faults that a real design would show:
-``ingress_ready`` with a reset value of 1 (or none) would take a beat that
-``s_axis_tready`` did not accept if ``s_axis_tvalid`` were high in the first
-cycle after reset, and the sequencer's gate without ``rst`` would leave the
-sequencer unreset in hardware that powers up in ``IDLE``. The four-state
-simulator resets it all the same, because it treats the unknown enable at
-power-up as a clock edge.
+proof. Some of the equivalent ones also rest on runs of the model's CORDIC over
+every input near the negative I axis and every compensated excess, made once
+by a script that the project does not keep. The three
+that are not reached are faults that a real design would show, but no case or
+run argument reaches them. ``ingress_ready`` with a reset value of 1 (or none)
+would take a beat that ``s_axis_tready`` did not accept if ``s_axis_tvalid``
+were high in the first cycle after reset, and the bench drives the ingress
+idle before it releases ``rst_n``. The sequencer's gate without ``rst`` would
+leave the sequencer unreset in hardware that powers up in ``IDLE``. The
+four-state simulator resets it all the same, because it treats the unknown
+enable at power-up as a clock edge.
 
 Bad inputs
 ~~~~~~~~~~

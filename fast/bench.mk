@@ -9,7 +9,8 @@ FAST_SYMBOL_LIMIT ?= 70000
 FAST_LATENCY_SAMPLES ?= 4416
 FAST_LATENCY_CYCLES ?= 8
 
-.PHONY: fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-cases-check fast-bench-probes
+.PHONY: fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-cases-check fast-bench-probes \
+    fast-reach-cases-check fast-bench-reach
 
 # Logs of the runs with figures, named by their plusargs
 FAST_WORKLOAD_LOG := case=workload,gap=39,figures.log
@@ -17,7 +18,7 @@ FAST_WORKLOAD_48_LOG := case=workload,gap=47,figures.log
 FAST_DENSE_LOG := case=dense,gap=39,figures.log
 
 # Keep four simulator threads in all, one for each run side by side
-fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-bench-probes: SIM_THREADS = 1
+fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-bench-probes fast-bench-reach: SIM_THREADS = 1
 
 # Check a log's figures against the limits, given the log, the cycles a sample and a name
 define fast_figures
@@ -71,6 +72,32 @@ fast-bench-dense: fast-cases-check
 	$(FAST_BENCH) --design $(FAST_DENSE_RUN)/design.json --out $(FAST_BENCH_OUT)/bench-dense --only "$(FAST_DENSE_PLUSARGS)"
 	@grep '^case dense from' '$(FAST_BENCH_OUT)/bench-dense/$(FAST_DENSE_LOG)'
 	$(call fast_figures,$(FAST_BENCH_OUT)/bench-dense/$(FAST_DENSE_LOG),40,fast-bench-dense)
+
+# Regenerate the reach cases from the grade's model and compare
+FAST_REACH_DIR ?= tests/cases/reach
+
+fast-reach-cases-check: $(FAST_SRC)/design.json area/make_reach_cases.py
+	rm -rf $(FAST_BENCH_OUT)/reach-check
+	$(PYTHON) area/make_reach_cases.py --model $(FAST_SRC)/model --out $(FAST_BENCH_OUT)/reach-check
+	diff -r -q $(FAST_BENCH_OUT)/reach-check $(FAST_REACH_DIR)
+	@echo "fast-reach-cases: $(FAST_REACH_DIR) matches its generator"
+
+# The reach cases run from a copy of the grade's bench and the checked cases, as the dense case does
+FAST_REACH_RUN := $(FAST_BENCH_OUT)/reach-run
+FAST_REACH_CASES := reach_even reach_odd reach_high reach_excess reach_lanes
+
+fast-bench-reach: fast-reach-cases-check
+	rm -rf $(FAST_REACH_RUN)
+	mkdir -p $(FAST_REACH_RUN)/tests
+	cp -r $(FAST_SRC)/tb $(FAST_REACH_RUN)/tb
+	cp -r $(FAST_REACH_DIR) $(FAST_REACH_RUN)/tests/cases
+	$(PYTHON) -c "import json, sys; source, run = sys.argv[1:3]; design = json.load(open(source + '/design.json')); \
+	    design['bench']['files'] = [name.replace(source + '/tb/', run + '/tb/') for name in design['bench']['files']]; \
+	    design['bench']['data'] = [run + '/tests/cases']; design['bench']['plusargs'] = sys.argv[3:]; \
+	    json.dump(design, open(run + '/design.json', 'w'), indent=1)" $(FAST_SRC) $(FAST_REACH_RUN) \
+	    $(foreach case,$(FAST_REACH_CASES),"+case=$(case)")
+	$(FAST_BENCH) --design $(FAST_REACH_RUN)/design.json --out $(FAST_BENCH_OUT)/bench-reach \
+	    $(foreach case,$(FAST_REACH_CASES),--only "+case=$(case)")
 
 # Two lanes build and run on the grade's sources
 fast-bench-lanes2: $(FAST_SRC)/design.json
