@@ -329,6 +329,16 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 17,579
      - 39,401
+   * - r35
+     - 0af29f5
+     - releases 1.0 to 2.0 signed off, 2.1 cut off, clean clone
+     - 0 (+27.0 slack, 2.0)
+     - 0
+     - +9.1
+     - 0
+     - 0 router, 0 KLayout
+     - 18,840
+     - 47,400
    * - r36
      - 120fc53
      - detailed placement, equivalence of 2.0 and 2.1
@@ -339,6 +349,16 @@ that involves an SRAM pin is an estimate.
      -
      -
      -
+   * - r37
+     - f271294
+     - releases 1.0 to 2.1, clean clone
+     - 0 (+28.5 slack, 2.1)
+     - 0
+     - +10.1
+     - 0
+     - 0 router, 0 KLayout
+     - 17,579
+     - 39,401
 
 Records
 -------
@@ -377,7 +397,9 @@ Records
 - ``r32_area_scan.rst``: attempt 2, the scan's squares as column sums of the squaring rows.
 - ``r33_area_delay.rst``: attempt 3, the scan's delay stage moved to its outputs and synthesis at high effort; the best, at 53.7%.
 - ``r34_area_release_layout.rst``: release 2.1's layout, its sign-off, own checks and figures against release 2.0's.
+- ``r35_release_interrupted.rst``: the release run of 0af29f5, cut off in release 2.1's sign-off when its machine was replaced.
 - ``r36_merged_equivalence.rst``: the placed netlists of releases 2.0 and 2.1 proved with their clock gate copies merged back.
+- ``r37_release_2_1.rst``: releases 1.0 to 2.1 rebuilt and signed off from a clean clone.
 - ``signoff.csv``: the figures of r11 (``gannet_cfr``, unchanged by r13), of r16
   (``gannet_cfr_last_symbol``), of r19 (``gannet_cfr_low_power``), of r22
   (``gannet_cfr_monitor_access``), of r28 (``gannet_cfr_fast``) and of r34 (``gannet_cfr_fast_area``),
