@@ -137,21 +137,89 @@ area-equiv-merged-fault:
 # Whole sign-off of the final layout, then the project's own checks on it
 FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def
 
-# Release 1.0 first, then release 1.1, the ECO on its layout, release 1.2, the recovery on that, release 1.3,
-# the monitor corridor on release 1.2's layout, release 2.0, the speed grade's own layout, and release 2.1, the
-# grade with a smaller netlist; each sign-off empties only its own folder. Release 2.1's starting utilization is
-# reported and, where it misses, listed in signoff/pending.
-signoff: final handoff handoff-shift eco-final eco-handoff eco-handoff-shift lp-final lp-handoff lp-handoff-shift \
-    ma-final ma-handoff ma-handoff-shift fast-final fast-handoff fast-handoff-shift area-final area-handoff \
-    area-handoff-shift
-	$(SIGNOFF) run $(CONFIG); first=$$?; $(MAKE) own-checks || exit 1; \
-	$(SIGNOFF) run $(ECO_CONFIG); second=$$?; $(MAKE) own-checks-eco || exit 1; \
-	$(SIGNOFF) run $(LP_CONFIG); third=$$?; $(MAKE) own-checks-lp || exit 1; \
-	$(SIGNOFF) run $(MA_CONFIG); fourth=$$?; $(MAKE) own-checks-ma || exit 1; \
-	$(SIGNOFF) run $(FAST_CONFIG); fifth=$$?; $(MAKE) own-checks-fast || exit 1; \
-	$(SIGNOFF) run $(AREA_CONFIG); sixth=$$?; $(MAKE) own-checks-area || exit 1; \
-	$(MAKE) area-check-utilization || echo "signoff: release 2.1's starting utilization is listed in signoff/pending"; \
-	exit $$(( first || second || third || fourth || fifth || sixth ))
+# The release run: every release's layout, sign-off and own checks, releases side by side.
+#
+# signoff-R builds what release R's layout and sign-off read, runs the whole sign-off of R, then the project's own
+# checks on R's layout, and fails if either fails. Releases 1.1 to 1.3 wait only for the layout that their stage starts
+# from; releases 2.0 and 2.1 start from synthesis. Each sign-off writes build/signoff/NAME and each release's own checks
+# write into its own build folder (release 1.0's into build/), with a simulator cache of its own, so that releases side
+# by side overwrite nothing of each other's. make signoff runs them with -k, so that a failing release fails the run
+# while the others go on to their verdicts, prints each release's verdict and the peak memory and disk of the run, and
+# reports release 2.1's starting utilization, which signoff/pending lists where it misses.
+#
+# Threads are pinned, so that the run repeats: 4 for every synthesis, layout, view and timing session (FLOW_THREADS,
+# with which the recorded layouts were built; another count may change a layout), SIGNOFF_CORES for each sign-off run,
+# and OWN_THREADS for the model check and the ECO's mutants. A release takes at most 4 cores at a time, so a machine
+# takes SIGNOFF_JOBS releases at once where
+#     cores  >= 4 x SIGNOFF_JOBS + 1   (the sign-off's own process and make take the last one)
+#     memory >= 10 GiB x SIGNOFF_JOBS + 8 GiB
+# 15 cores and 48 GiB take SIGNOFF_JOBS = 3 (the default); 8 cores and 24 GiB take 1, which runs as r37 did.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 4
+OWN_THREADS ?= 4
+# Options for every sign-off run, for trials of the run itself: with --only, a sign-off is no sign-off (SIGNOFF PARTIAL)
+SIGNOFF_ARGS ?=
+# After a release's verdict and own checks, remove the copies of its layout that the sign-off's fault runs wrote and
+# the simulator's compiled objects from its sign-off folder; logs, reports and figures stay. Empty keeps them.
+SIGNOFF_PRUNE ?= 1
+SIGNOFF_STATUS := build/release-status
+# The longest chain first, so that make gives the free job slots to its layouts before the other sign-offs
+SIGNOFF_ORDER := 1.3 1.2 1.1 1.0 2.1 2.0
+# The sign-off runs no make of this run's: its fault commands start make afresh in their copies
+SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff_prune = if [ -d $(1) ]; then find $(1) -path '*/faults/*/run/layout/final.*' -type f -delete; \
+    find $(1) -type d -name obj -prune -exec rm -rf {} +; fi
+
+# Release R ($(1)): sign-off configuration $(2), sign-off folder $(3), own checks $(4), own build folder $(5).
+# The layout's targets are the rule's prerequisites, except where $(6) names a make run that builds them first.
+define release_signoff
+.PHONY: signoff-$(1)
+signoff-$(1):
+	@mkdir -p $(SIGNOFF_STATUS) $(5)/own
+	@rm -f $(SIGNOFF_STATUS)/$(1)
+	$(6)
+	@echo "signoff-$(1): sign-off of $(2)"
+	@$(SIGNOFF_RUN) $(2); status=$$$$?; \
+	echo "signoff-$(1): own checks"; \
+	SIM_CACHE=$(abspath $(5))/own/sim-cache $$(MAKE) $(4); own=$$$$?; \
+	echo "sign-off exit $$$$status, own checks exit $$$$own" > $(SIGNOFF_STATUS)/$(1); \
+	$(if $(SIGNOFF_PRUNE),$(call signoff_prune,$(3));) \
+	[ $$$$status -eq 0 ] && [ $$$$own -eq 0 ] || { echo "signoff-$(1): FAIL (sign-off exit $$$$status, own checks exit $$$$own)"; exit 1; }; \
+	echo "signoff-$(1): sign-off and own checks passed"
+endef
+
+$(eval $(call release_signoff,1.0,$(CONFIG),build/signoff/gannet_cfr,own-checks,build/gannet_cfr))
+$(eval $(call release_signoff,1.1,$(ECO_CONFIG),build/signoff/gannet_cfr_last_symbol,own-checks-eco,$(ECO_BUILD)))
+$(eval $(call release_signoff,1.2,$(LP_CONFIG),build/signoff/gannet_cfr_low_power,own-checks-lp,$(LP_BUILD)))
+$(eval $(call release_signoff,1.3,$(MA_CONFIG),build/signoff/gannet_cfr_monitor_access,own-checks-ma,$(MA_BUILD)))
+$(eval $(call release_signoff,2.0,$(FAST_CONFIG),build/signoff/gannet_cfr_fast,own-checks-fast,$(FAST_BUILD)))
+$(eval $(call release_signoff,2.1,$(AREA_CONFIG),build/signoff/gannet_cfr_fast_area,own-checks-area,$(AREA_BUILD),\
+    $$(AREA_MAKE) fast-final fast-handoff fast-handoff-shift))
+
+signoff-1.0: final handoff handoff-shift
+signoff-1.1: eco-final eco-handoff eco-handoff-shift eco-src
+signoff-1.2: lp-final lp-handoff lp-handoff-shift
+signoff-1.3: ma-final ma-handoff ma-handoff-shift
+signoff-2.0: fast-final fast-handoff fast-handoff-shift
+# Release 2.1's make run checks the patched sources of release 1.1, which this run builds once beforehand
+signoff-2.1: $(ECO_SRC)/design.json
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS) build/resources
+	@mkdir -p $(SIGNOFF_STATUS)
+	@$(PYTHON) scripts/resources.py --out build/resources --while $$$$ > /dev/null & watcher=$$!; \
+	start=$$(date +%s); \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --output-sync=recurse $(addprefix signoff-,$(SIGNOFF_ORDER)); status=$$?; \
+	$(MAKE) --no-print-directory area-check-utilization \
+	    || echo "signoff: release 2.1's starting utilization is listed in signoff/pending"; \
+	kill $$watcher; wait $$watcher || { echo "signoff: the resource figures could not be read"; status=1; }; \
+	for release in $(sort $(SIGNOFF_ORDER)); do \
+	    printf 'signoff: release %s: %s\n' $$release "$$(cat $(SIGNOFF_STATUS)/$$release 2>/dev/null || echo 'no verdict: its layout or views were not built')"; \
+	done; \
+	cat build/resources/summary.txt; \
+	echo "signoff: $$(( $$(date +%s) - start )) s with SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_CORES=$(SIGNOFF_CORES), exit $$status"; \
+	exit $$status
 
 own-checks: final
 	$(PYTHON) flow/check_floorplan.py $(FINAL_DEF) --chains
@@ -165,7 +233,7 @@ define model_check
 .PHONY: $(1)
 $(1): $(2)/handoff/$(FLOW_DESIGN).lef \
     $(foreach corner,$(FLOW_VIEW_CORNERS),$(2)/handoff/shift/$(FLOW_DESIGN)_$(corner).lib)
-	$(PYTHON) scripts/check_models.py --handoff $(2)/handoff --layout $(2) --out $(3)
+	$(PYTHON) scripts/check_models.py --handoff $(2)/handoff --layout $(2) --threads $(OWN_THREADS) --out $(3)
 endef
 
 $(eval $(call model_check,check-models,$(FLOW_BUILD),build/check_models))

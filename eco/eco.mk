@@ -79,6 +79,8 @@ $(ECO_BUILD)/12_final.odb: $(ECO_BUILD)/11_eco.odb flow/final.tcl $(FLOW_COMMON)
 	$(ECO_ENV) $(FLOW_PNR) flow/final.tcl > $(ECO_BUILD)/logs/12_final.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/logs/12_final.log; exit 1; }
 
+$(addprefix $(ECO_FINAL)/$(FLOW_DESIGN).,odb def v): $(ECO_BUILD)/12_final.odb ;
+
 $(ECO_FINAL)/$(FLOW_DESIGN).gds: $(ECO_BUILD)/12_final.odb flow/stream_gds.py
 	$(FLOW_KLAYOUT) -rd def_file=$(abspath $(ECO_FINAL)/$(FLOW_DESIGN).def) -rd gds_file=$(abspath $@) \
 	    -r flow/stream_gds.py > $(ECO_BUILD)/logs/12_gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/12_gds.log; exit 1; }
@@ -120,15 +122,17 @@ own-checks-eco: eco-final
 	$(MAKE) eco-mutants
 
 # Mutants of the lines that the RTL patch adds, each run through the patched bench until its first failing run.
-# Every mutant builds in a simulator cache of its own, which is removed with its copy.
+# Every mutant builds in a simulator cache of its own, which is removed with its copy. Two mutants side by side, of
+# two simulator threads each, keep the campaign to the release run's four threads a release.
 ECO_MUTANTS := $(ECO_BUILD)/mutants
+ECO_MUTANTS_PARALLEL ?= 2
 
 .PHONY: eco-mutants
 
 eco-mutants: SIM_CACHE = {cache}
 eco-mutants: $(ECO_SRC)/design.json eco/mutate_patch.py eco/mutate_patch_accepted.toml
 	$(PYTHON) eco/mutate_patch.py --patch eco/$(ECO_NAME)/rtl.patch --src $(ECO_SRC) --sim "$(SIM_RUN)" \
-	    --out $(ECO_MUTANTS) --parallel 4
+	    --out $(ECO_MUTANTS) --parallel $(ECO_MUTANTS_PARALLEL)
 
 # Small picture of release 1.1's cells and macros, committed in runs/
 runs/layout_1_1.png: $(ECO_FINAL)/$(FLOW_DESIGN).png

@@ -164,7 +164,7 @@ fast-landing-drop:
 # Timing models of both modes against the routed block, at the grade's limits
 check-models-fast: $(FAST_HANDOFF)/$(FLOW_DESIGN).lef fast-handoff-shift
 	$(PYTHON) scripts/check_models.py --handoff $(FAST_HANDOFF) --layout $(FAST_BUILD) \
-	    --limits signoff/gannet_cfr_fast.limits.toml --out $(FAST_BUILD)/own/check_models
+	    --limits signoff/gannet_cfr_fast.limits.toml --threads $(OWN_THREADS) --out $(FAST_BUILD)/own/check_models
 
 # Sign-off of release 2.0: the project's own checks on its layout
 own-checks-fast: fast-final fast-handoff fast-handoff-shift
