@@ -149,13 +149,14 @@ FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def
 #
 # Threads are pinned, so that the run repeats: 4 for every synthesis, layout, view and timing session (FLOW_THREADS,
 # with which the recorded layouts were built; another count may change a layout), SIGNOFF_CORES for each sign-off run,
-# and OWN_THREADS for the model check and the ECO's mutants. A release takes at most 4 cores at a time, so a machine
-# takes SIGNOFF_JOBS releases at once where
-#     cores  >= 4 x SIGNOFF_JOBS + 1   (the sign-off's own process and make take the last one)
-#     memory >= 10 GiB x SIGNOFF_JOBS + 8 GiB
-# 15 cores and 48 GiB take SIGNOFF_JOBS = 3 (the default); 8 cores and 24 GiB take 1, which runs as r37 did.
+# and OWN_THREADS for the model check and the ECO's mutants. Two sign-offs side by side peaked at 21.5 GiB, and a
+# release's layout stages take less, so a machine takes SIGNOFF_JOBS releases at once where
+#     cores  >= SIGNOFF_JOBS x SIGNOFF_CORES, with SIGNOFF_CORES at least 4
+#     memory >= SIGNOFF_JOBS x 11 GiB + 6 GiB
+# 15 cores and 48 GiB take 3 jobs of 5 cores (the default); 8 cores and 24 GiB take 1 job of 8 cores, which signs off
+# one release at a time.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 5
 OWN_THREADS ?= 4
 # Options for every sign-off run, for trials of the run itself: with --only, a sign-off is no sign-off (SIGNOFF PARTIAL)
 SIGNOFF_ARGS ?=
@@ -163,8 +164,9 @@ SIGNOFF_ARGS ?=
 # the simulator's compiled objects from its sign-off folder; logs, reports and figures stay. Empty keeps them.
 SIGNOFF_PRUNE ?= 1
 SIGNOFF_STATUS := build/release-status
-# The longest chain first, so that make gives the free job slots to its layouts before the other sign-offs
-SIGNOFF_ORDER := 1.3 1.2 1.1 1.0 2.1 2.0
+# The longest sign-offs first: release 1.2's, behind the chain of layouts from release 1.0, and release 2.0's, so
+# that make gives them the free job slots before the others
+SIGNOFF_ORDER := 1.2 2.0 1.3 2.1 1.1 1.0
 # The sign-off runs no make of this run's: its fault commands start make afresh in their copies
 SIGNOFF_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
