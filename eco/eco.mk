@@ -21,6 +21,9 @@ $(ECO_SRC)/design.json: $(wildcard $(ECO_PATCHES)) design.json $(RTL) $(wildcard
 
 # Layout of release 1.1: release 1.0's final layout with the patch
 ECO_START := $(FLOW_FINAL)/$(FLOW_DESIGN)
+# The final stage writes the files of ECO_START. Rules name the stage itself, because a rule for those files would
+# rebuild them over a fault that a check plants in them.
+ECO_START_STAGE := $(FLOW_BUILD)/12_final.odb
 ECO_SYNTH := $(ECO_BUILD)/synth/$(FLOW_DESIGN).v
 ECO_PATCH := $(ECO_BUILD)/patch/patch.tcl
 ECO_ENV := BUILD_DIR=$(abspath $(ECO_BUILD))
@@ -49,7 +52,7 @@ $(ECO_SYNTH): $(ECO_SRC)/design.json $(FLOW_SDC) tools/synth.tcl
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 
 # Copy the changed cones into the release's netlist until it equals the new one
-$(ECO_PATCH): $(ECO_SYNTH) $(ECO_START).v eco/converge.py eco/eco_patch.py eco/netlist.py eco/simulate.py \
+$(ECO_PATCH): $(ECO_SYNTH) $(ECO_START_STAGE) eco/converge.py eco/eco_patch.py eco/netlist.py eco/simulate.py \
     eco/drop_port.py $(ECO_COMPARE_SCRIPT)
 	@mkdir -p $(@D)
 	$(PYTHON) eco/converge.py --old $(ECO_START).v --new $(ECO_SYNTH) --compare "$(ECO_COMPARE)" --out $(@D) \
@@ -57,7 +60,7 @@ $(ECO_PATCH): $(ECO_SYNTH) $(ECO_START).v eco/converge.py eco/eco_patch.py eco/n
 	@grep "eco-patch: [0-9]* gates" $(@D)/converge.log | tail -1
 
 # Start from a copy of the release's final database
-$(ECO_BUILD)/0_start.odb: $(ECO_START).odb
+$(ECO_BUILD)/0_start.odb: $(ECO_START_STAGE)
 	@mkdir -p $(@D)
 	cp $(ECO_START).odb $@
 	cp $(ECO_START).def $(ECO_BUILD)/0_start.def
@@ -78,8 +81,6 @@ $(ECO_BUILD)/12_final.odb: $(ECO_BUILD)/11_eco.odb flow/final.tcl $(FLOW_COMMON)
 	@echo "ECO stage 12_final"
 	$(ECO_ENV) $(FLOW_PNR) flow/final.tcl > $(ECO_BUILD)/logs/12_final.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/logs/12_final.log; exit 1; }
-
-$(addprefix $(ECO_FINAL)/$(FLOW_DESIGN).,odb def v): $(ECO_BUILD)/12_final.odb ;
 
 $(ECO_FINAL)/$(FLOW_DESIGN).gds: $(ECO_BUILD)/12_final.odb flow/stream_gds.py
 	$(FLOW_KLAYOUT) -rd def_file=$(abspath $(ECO_FINAL)/$(FLOW_DESIGN).def) -rd gds_file=$(abspath $@) \

@@ -60,10 +60,6 @@ $(eval $(call flow_stage,10_fill,$(FLOW_BUILD)/9_detail_route.odb,fill))
 $(eval $(call flow_stage,11_eco,$(FLOW_BUILD)/10_fill.odb,eco))
 $(eval $(call flow_stage,12_final,$(FLOW_BUILD)/11_eco.odb,final))
 
-# The final stage writes the final database, DEF and netlist beside its checkpoint, and later releases' stages start
-# from them
-$(addprefix $(FLOW_FINAL)/$(FLOW_DESIGN).,odb def v): $(FLOW_BUILD)/12_final.odb ;
-
 # Stream the GDS from the final DEF with the cells' own layouts
 $(FLOW_FINAL)/$(FLOW_DESIGN).gds: $(FLOW_BUILD)/12_final.odb flow/stream_gds.py
 	@echo "Stream $@"

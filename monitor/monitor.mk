@@ -2,6 +2,8 @@
 
 MA_BUILD := build/monitor_access
 MA_START := $(LP_FINAL)/$(FLOW_DESIGN).def
+# The stage that writes MA_START, which the rules name, as for release 1.1's start
+MA_START_STAGE := $(LP_BUILD)/12_final.odb
 MA_TECH_LEF := /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef
 MA_ENV := BUILD_DIR=$(abspath $(MA_BUILD))
 MA_FINAL := $(MA_BUILD)/final
@@ -24,7 +26,7 @@ ma-handoff: $(MA_HANDOFF)/$(FLOW_DESIGN).lef
 ma-handoff-shift: $(foreach corner,$(FLOW_VIEW_CORNERS),$(MA_HANDOFF)/shift/$(FLOW_DESIGN)_$(corner).lib)
 
 # Survey: the nets with a shape in every corridor position, and their worst slack in both modes
-$(MA_SURVEY)/positions.json: $(MA_START) monitor/corridor.py
+$(MA_SURVEY)/positions.json: $(MA_START_STAGE) monitor/corridor.py
 	@mkdir -p $(@D)
 	$(PYTHON) monitor/corridor.py positions --def $(MA_START) --lef $(MA_TECH_LEF) --out $@
 	$(PYTHON) -c "import json; print('\n'.join(sorted({n for p in json.load(open('$@')) for n in p['nets']})))" \
@@ -48,12 +50,12 @@ $(MA_SURVEY)/survey.rst: $(MA_SURVEY)/positions.json $(foreach check,$(MA_SLACK_
 
 # Stage: rip the corridor out of the nets that cross it, reconnect them with every other net held, splice them into
 # the layout, then block the corridor and add the supply landings
-$(MA_BUILD)/nets.txt: $(MA_START) monitor/corridor.py
+$(MA_BUILD)/nets.txt: $(MA_START_STAGE) monitor/corridor.py
 	@mkdir -p $(@D)
 	$(PYTHON) monitor/corridor.py nets --def $(MA_START) --lef $(MA_TECH_LEF) \
 	    --corridor $(wordlist 1,2,$(MA_CORRIDOR)) --out $@
 
-$(MA_BUILD)/ripped.def: $(MA_BUILD)/nets.txt $(MA_START) monitor/rip.py monitor/corridor.py
+$(MA_BUILD)/ripped.def: $(MA_BUILD)/nets.txt $(MA_START_STAGE) monitor/rip.py monitor/corridor.py
 	$(PYTHON) monitor/rip.py --def $(MA_START) --lef $(MA_TECH_LEF) --nets $< --corridor $(MA_CORRIDOR) --out $@
 
 $(MA_BUILD)/rerouted.def: $(MA_BUILD)/ripped.def $(MA_BUILD)/nets.txt monitor/reroute.tcl recovery/kit.tcl $(FLOW_COMMON)
@@ -64,7 +66,7 @@ $(MA_BUILD)/rerouted.def: $(MA_BUILD)/ripped.def $(MA_BUILD)/nets.txt monitor/re
 	    || { tail -20 $(MA_BUILD)/logs/1_reroute.log; exit 1; }
 	@grep "^Held\|^Rerouted\|GRT-0018\|DRT-0199" $(MA_BUILD)/logs/1_reroute.log | tail -4
 
-$(MA_BUILD)/spliced.def: $(MA_BUILD)/rerouted.def $(MA_BUILD)/nets.txt $(MA_START) monitor/splice.py
+$(MA_BUILD)/spliced.def: $(MA_BUILD)/rerouted.def $(MA_BUILD)/nets.txt $(MA_START_STAGE) monitor/splice.py
 	$(PYTHON) monitor/splice.py --layout $(MA_START) --routed $< --nets $(MA_BUILD)/nets.txt --lef $(MA_TECH_LEF) \
 	    --out $@
 

@@ -44,8 +44,6 @@ $(LP_BUILD)/12_final.odb: $(LP_BUILD)/11_eco.odb $(LP_RUN) recovery/kit.tcl flow
 	$(LP_ENV) RELEASE_SCRIPT=flow/final.tcl $(FLOW_PNR) $(LP_RUN) > $(LP_BUILD)/logs/12_final.log 2>&1 \
 	    || { tail -20 $(LP_BUILD)/logs/12_final.log; exit 1; }
 
-$(addprefix $(LP_FINAL)/$(FLOW_DESIGN).,odb def v): $(LP_BUILD)/12_final.odb ;
-
 $(LP_FINAL)/$(FLOW_DESIGN).gds: $(LP_BUILD)/12_final.odb recovery/stream_gds.py
 	$(FLOW_KLAYOUT) -rd def_file=$(abspath $(LP_FINAL)/$(FLOW_DESIGN).def) -rd gds_file=$(abspath $@) \
 	    -r recovery/stream_gds.py > $(LP_BUILD)/logs/12_gds.log 2>&1 || { tail -20 $(LP_BUILD)/logs/12_gds.log; exit 1; }
