@@ -149,8 +149,8 @@ FINAL_DEF := $(FLOW_FINAL)/$(FLOW_DESIGN).def
 #
 # Threads are pinned, so that the run repeats: 4 for every synthesis, layout, view and timing session (FLOW_THREADS,
 # with which the recorded layouts were built; another count may change a layout), SIGNOFF_CORES for each sign-off run,
-# and OWN_THREADS for the model check and the ECO's mutants. Two sign-offs side by side peaked at 21.5 GiB, and a
-# release's layout stages take less, so a machine takes SIGNOFF_JOBS releases at once where
+# and OWN_THREADS for the model check and the ECO's mutants. Three releases at once peaked at 31.7 GiB in r38, and
+# two sign-offs alone at 21.5 GiB, so a machine takes SIGNOFF_JOBS releases at once where
 #     cores  >= SIGNOFF_JOBS x SIGNOFF_CORES, with SIGNOFF_CORES at least 4
 #     memory >= SIGNOFF_JOBS x 11 GiB + 6 GiB
 # 15 cores and 48 GiB take 3 jobs of 5 cores (the default); 8 cores and 24 GiB take 1 job of 8 cores, which signs off

@@ -48,6 +48,18 @@ without any change to the floorplan, the routing or the supply.
   flops on ``clk`` and one of 94 on ``pclk``, so patterns made for release 2.0
   do not fit.
 
+Release 2.1 is commit 0af29f5. Its RTL is the grade's with ``area/rtl.patch``:
+the apply lanes take their coefficients as radix-4 digits and add their
+products in carry-save rows, the scan sums its squares from the squaring rows
+of each half, and the scan's delay stage stands after its window. It
+synthesizes at high effort with its own script, and it is laid out by the
+grade's rules with its own settings file (``area/``), so releases 1.0 to 2.0
+rebuild byte for byte. Its starting utilization is 53.7% against the
+specification's 53%, after three attempts (``runs/r31_area_lanes.rst`` to
+``runs/r33_area_delay.rst``), and the miss stands in ``signoff/pending``. Its
+figures come from its layout run (``runs/r34_area_release_layout.rst``) and
+its release runs (``runs/r37_release_2_1.rst``, ``runs/r38_release_side_by_side.rst``).
+
 Release 2.0
 -----------
 
@@ -91,6 +103,18 @@ these:
   along the landings, and the block's 6.3 mV share then holds with 6.2 mV on
   ``VDD`` and 6.0 mV on ``VSS`` (``make fast-landing-drop``). A single tap
   stays limited to 0.3 mA.
+
+Release 2.0 is commit 63ff1e8. Its RTL is release 1.1's patched sources with
+the grade's patch (``fast/rtl.patch``), which adds stages behind the stream
+ports and in the apply lanes, scan, excess and sequencer, keeps the apply
+latency odd (L = 5), and gives the stall four kept copies. The layout is new
+from synthesis, built by release 1.0's flow with the grade's settings
+(``fast/``), which block the corridor from the floorplan on, find the landings
+by query, copy the engine's clock gates for each group of up to 16 registers
+before the tree, and add the two M5 strap pairs. Its starting utilization is
+56.7% against the specification's 53% (``signoff/pending``). Its release run
+is ``runs/r29_release_2_0.rst``, and ``runs/r24_grade_baseline.rst`` to
+``runs/r28_grade_release_layout.rst`` record the runs that decided the grade.
 
 Release 1.3
 -----------

@@ -1216,3 +1216,102 @@ replaces. Among the bench's survivors that the comparison caught are the
 lane's mutants of the top digit's increment in the Q part: they change an
 output only where bits 9 and 11 of a Q coefficient differ, and no bench run
 showed a difference.
+
+Open and weak points
+--------------------
+
+These are the points that the release runs leave open or weak, for releases
+1.0 to 2.1. The README names those that a user of the block must know.
+
+- Starting utilization of release 2.1 is 53.7% against 53% after three
+  attempts (r31 to r33), and release 2.0's is 56.7%. Both outlines are kept,
+  since the chip's floorplan holds them.
+- The scan of release 2.1 meets its data a cycle earlier at an iteration
+  start. That is safe because the sequencer starts an iteration with no scan
+  in flight and changes the threshold only then, which two simulation
+  assertions check in every run; it is not proved.
+- The sign-off's mutants check on release 2.1 notes a survivor in the scan's
+  comparison between lanes (bit 6 of ``half_square`` stuck at 0), which no
+  bench run sees; ``make area-compare`` catches it (518 differences in 2,000
+  scans). The squaring fault ``square_sign_row_lost`` is caught by two
+  bench runs only.
+- The equivalence checker reaches no verdict on the grade's placed netlists
+  as laid out, with their clock gate copies (``make fast-equiv``, ``make
+  area-equiv``; ``signoff/pending``). They are
+  proved instead after a rewrite that merges the copies back into their
+  gates and changes no register's clock, enable or data (``make
+  fast-equiv-merged``, ``make area-equiv-merged``, in CI, r36); that the
+  rewrite keeps the function is argued in ``doc/verification.rst`` and its
+  cell functions are checked against the kit's Liberty, not proved by a
+  tool. Its fault case ends without a proof rather than with a
+  counterexample.
+- The monitor's 1.6 mA per rail keeps the block's 6.3 mV share of the drop in
+  release 2.0 only when drawn evenly along the landings (6.2 mV on ``VDD``,
+  6.0 mV on ``VSS``), as in release 1.3, and that added drop is the project's
+  own derivation, not the sign-off's.
+- The SRAM timing views are typical only, so every slack on a path through an
+  SRAM pin, the SRAM clock latencies, the power and the IR drop are estimates.
+- The sign-off's mutants check keeps one survivor in releases 1.0 to 1.3,
+  ``table_request`` stuck at 1 in the logic of ``table_done``, which no test
+  at the pins can see (``runs/r03_function_signoff.rst``). The release 1.1
+  change has targeted mutants instead (``make eco-mutants``): 114 of 116
+  caught, two accepted with reasons argued from the RTL but not proved. The
+  grade's patch has its own (``make fast-mutants``): 1,367 of 1,598 caught,
+  150 of them by added runs (among them the reach cases of
+  ``tests/cases/reach``, made for the survivors that no case reached), and 231
+  accepted, 196 as equivalent and 31 as only slower by arguments from the RTL
+  (some of them resting on runs of the model made once and not kept), three
+  as not reached (an input beat in the first cycle after reset, the
+  sequencer's clock gate at power-up), and one that does not build.
+  Release 2.1's patch (``make area-mutants``): 317 of 373 caught by the
+  bench, 28 more by the lane and scan comparisons, 28 equivalent by
+  argument.
+- The 48-cycle latency limit of 211,976 cycles is the project's reading of the
+  specification's 4,416 samples plus 8 cycles; the locked limit holds only
+  the bench's 40 cycles a sample.
+- The drop share is read in mV: the sign-off states it in percent of its
+  0.7 V.
+- The stall missing from a buffer macro's enable is caught only by the
+  probes (``make bench-probes``, ``make fast-bench-probes``), not by the
+  sign-off's bench, because a repeated read in a stall returns the same word.
+- The equivalence proofs of CI for release 1.0 compare registers free rather
+  than paired, and the sign-off's ``rtl`` check rests its compare points on
+  random cycles.
+- The sign-off's power adds the specification's SRAM power to what the
+  SRAMs' typical views give, so it counts them twice. Release 2.1's tables
+  and goal count each SRAM once, at the specification's figure
+  (``make area-tables``).
+- The timing models of releases 1.3 and 2.0 carry no coupling to the chip's
+  wires in the corridor. The sign-off holds the clock nets with a non-default
+  rule to the LEF's spacing only; release 1.3's double spacing from its
+  rerouted nets rests on ``make ma-ndr-spacing``, and release 2.0 was routed
+  with the rule from the start.
+- The corridor's routing blockage stands one M5 pitch inside the corridor,
+  because the sign-off's checker reads any blockage as wide metal. A later ECO
+  router that honours a blockage's effective width must be given the same
+  blockage.
+- Releases 1.0 and 1.1 keep shift-mode constraints that budget ``scan_in[7]``
+  and ``scan_out[7]`` against ``clk``; releases 1.2, 1.3 and 2.0 time them
+  against ``pclk`` (R25).
+- Releases 1.2 and 1.3 spend most of the setup slack (+13.4 ps at SS), and the
+  flow's own report of their layouts reads −10.4 ps with joint input timing.
+  Release 2.0 keeps positive setup on both timers.
+- A fault cannot name the sign-off's ``goals`` check (r19).
+- The abstracts of releases 1.2 to 2.0 leave out the RVT implant layers, as
+  release 1.1's does.
+- The largest difference of the model check is clock-to-output at the
+  heaviest load, and its cause was not found.
+- Chain 6 has 931 flops in releases 1.1 to 1.3, and release 2.0's seven
+  ``clk`` chains hold 1,205 flops each, so patterns made for release 1.0 fit
+  neither.
+- Release 2.1's starting utilization is 53.7% against the specification's 53%: the third and
+  best attempt left 228 µm² of cells too many, so the miss stands in
+  ``signoff/pending`` and the release went on from that layout. The lanes and
+  the scan still hold 2,513 µm², mostly adders that every sample needs at this
+  clock, and no register of the block passes the rule for merging stages. The
+  routed figure fell by 4.1 points to 57.6%, more than the starting figure's 3.0.
+- The planted faults that take a register off its chain run make on a final
+  DEF, and are caught only while that DEF has no make rule. A rule that made
+  the final DEF of releases 1.1 and 1.2 rebuilt it over the fault in the
+  sign-off's copy, and the fault went unseen in r38 until the rule was
+  removed (r39).

@@ -359,6 +359,26 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      - 17,579
      - 39,401
+   * - r38
+     - 379c4e2
+     - releases 1.0 to 2.1 side by side, clean clone; 1.0, 1.3, 2.0 and 2.1 signed off, 1.1 failed, 1.2 stopped
+     - 0 (+28.5 slack, 2.1)
+     - 0
+     - +10.1
+     - 0
+     - 0 router, 0 KLayout
+     - 17,579
+     - 39,401
+   * - r39
+     - 3835593
+     - sign-off of releases 1.1 and 1.2 on r38's layouts
+     - 0 (+13.4 slack, 1.2)
+     - 0
+     - +9.8
+     - 0
+     - 0 router, 0 KLayout
+     -
+     - 38,415
 
 Records
 -------
@@ -404,3 +424,5 @@ Records
   (``gannet_cfr_last_symbol``), of r19 (``gannet_cfr_low_power``), of r22
   (``gannet_cfr_monitor_access``), of r28 (``gannet_cfr_fast``) and of r34 (``gannet_cfr_fast_area``),
   written by the sign-off command's ``--record``.
+- ``r38_release_side_by_side.rst``: the six releases' sign-offs side by side from a clean clone, their time, memory and disk, and a trial with a failing release.
+- ``r39_releases_1_1_1_2.rst``: releases 1.1 and 1.2 signed off again on r38's layouts once the make rule that hid a planted fault was gone.
