@@ -29,6 +29,23 @@ missed was caught:
 
 Its figures are r37's: setup +41.7 ps at SS, hold +9.8 ps at FF, 41.46 mW.
 
-Release 1.2's sign-off caught the same fault in its copy
-(``faults/unchained_flop``: ``FAIL  chains hold 6544 of 6545 scan flops``),
-and its run had not ended when this record was written.
+Release 1.2 signed off too, with the same fault caught:
+
+.. code-block:: text
+
+   PASS  faults       12 of 12 items passed, 2292 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS gannet_cfr_low_power: 32 passed; not applicable: antenna, levels
+   faults/unchained_flop: FAIL  chains hold 6544 of 6545 scan flops, off every chain: u_engine.last_valid$_DFFE_PP_
+   STALL corner SS registers 1 setup_slack_ps 84.5 hold_slack_ps 150.6 buffer_depth 2 loads 17
+   STALL corner FF registers 1 setup_slack_ps 445.0 hold_slack_ps 70.1 buffer_depth 2 loads 17
+   scan shift 8 passed, 0 failed; unknown outputs 4 passed, 0 failed
+   check_models: 4500 passed, 0 failed
+   signoff-1.2: sign-off and own checks passed (4,754 s)
+
+Its figures are r37's: setup +13.4 ps at SS, hold +9.9 ps at FF, 41.05 mW, and
+the standard cells' leakage 0.0294 mW at TT.
+
+With r38, every release now has a passing sign-off and own checks on the
+layouts of one clean-clone run, but not in one whole run: a release run of
+3835593 from a clean clone has not been made.
