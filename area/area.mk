@@ -7,7 +7,7 @@ AREA_SETTINGS := fast/settings.tcl fast/corridor.tcl fast/landings.tcl area/sett
 AREA_CONFIG := signoff/gannet_cfr_fast_area.toml
 AREA_ENV = BUILD_DIR=$(abspath $(AREA_BUILD)) FLOW_GRADE=$(abspath area/settings.tcl) MONITOR_CORRIDOR='$(MA_CORRIDOR)'
 AREA_MAKE = $(MAKE) $(if $(AREA_KEEP_SRC),-o $(AREA_BUILD)/src/design.json) FAST_BUILD=$(AREA_BUILD) FAST_PATCHES="$(AREA_PATCHES)" FAST_SETTINGS="$(AREA_SETTINGS)" \
-    FAST_ENV="$(AREA_ENV)" FLOW_SYNTH="$(FLOW_SYNTH_AREA)" FAST_CONFIG=$(AREA_CONFIG) \
+    FAST_ENV="$(AREA_ENV)" FLOW_SYNTH="$(FLOW_SYNTH_AREA)" FAST_CONFIG=$(AREA_CONFIG) FAST_VIEWS=views/2.1 FAST_RELEASE=2.1 \
     FAST_IR_DIR=build/signoff/gannet_cfr_fast_area/ir
 
 # The release's synthesis script is a prerequisite of its netlist too
@@ -16,7 +16,7 @@ $(AREA_BUILD)/synth/$(FLOW_DESIGN).v: tools/synth_area.tcl
 # Sources, synthesis, layout stages, views and the grade's checks, each run as the grade's target in its own folder
 AREA_STEPS := src synth floorplan place cts global-route route final handoff handoff-shift timing flow-slack \
     bench bench-48 bench-dense bench-lanes2 bench-probes bench-reach cases-check reach-cases-check check-floorplan \
-    check-access landing-drop equiv-stitched equiv-synth equiv
+    check-access check-view-sums landing-drop equiv-stitched equiv-synth equiv
 .PHONY: $(addprefix area-,$(AREA_STEPS)) own-checks-area check-models-area
 $(addprefix area-,$(AREA_STEPS)):
 	$(AREA_MAKE) fast-$(patsubst area-%,%,$@)
@@ -51,18 +51,10 @@ area-faults-check: area-src area/move_faults.py
 	diff -r -q $(AREA_BUILD)/faults-check area/faults
 	@echo "area-faults: area/faults matches its generator"
 
-# Copy the hand-off views that the sign-off compares with the build, one parasitics file for every corner
+# Copy the hand-off views that the sign-off compares with the build, and record the sums of the rest
 .PHONY: views-2.1
-views-2.1: area-handoff area-handoff-shift
-	cmp $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_SS.spef $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_FF.spef
-	cmp $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_SS.spef $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_TT.spef
-	rm -rf views/2.1
-	mkdir -p views/2.1/shift
-	cp $(AREA_BUILD)/handoff/$(FLOW_DESIGN).lef $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_*.lib \
-	    $(AREA_BUILD)/handoff/$(FLOW_DESIGN).v $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_func.sdc \
-	    $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_shift.sdc views/2.1/
-	cp $(AREA_BUILD)/handoff/$(FLOW_DESIGN)_SS.spef views/2.1/$(FLOW_DESIGN).spef
-	cp $(AREA_BUILD)/handoff/shift/$(FLOW_DESIGN)_*.lib views/2.1/shift/
+views-2.1:
+	$(AREA_MAKE) fast-views
 
 # Cell area by unit and class and registers by group, of the synthesized netlist and of the routed one
 .PHONY: area-report

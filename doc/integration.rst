@@ -23,10 +23,13 @@ release 2.0's, and ``views/2.1/gannet_cfr.lef`` equals
 ``views/1.3/gannet_cfr.lef`` line for line. Replace release 1.3 or 2.0 by it
 without any change to the floorplan, the routing or the supply.
 
-- Take the timing models, netlist, parasitics and constraints from
-  ``views/2.1``. They were written as release 2.0's were, one corner a
-  session, and the model check compared 4,500 of their arcs with the routed
-  block, none beyond its bound (largest 4.2 ps).
+- Take the timing models and constraints from ``views/2.1``. They were
+  written as release 2.0's were, one corner a session, and the model check
+  compared 4,500 of their arcs with the routed block, none beyond its bound
+  (largest 4.2 ps). The netlist and parasitics are not committed: ``make
+  area-handoff`` rebuilds them in ``build/fast_area/handoff``, and ``make
+  area-check-view-sums`` compares them with the SHA-256 sums in
+  ``views/2.1/gannet_cfr.sha256``.
 - The clock tree paths that the models give at SS, 0 ps slew, are ``clk``
   154.79 to 188.01 ps (release 2.0: 163.31 to 201.12 ps) and ``pclk`` 111.81
   to 119.48 ps (109.49 to 115.23 ps). Balance the chip's tree to
@@ -85,10 +88,12 @@ these:
   109.49 to 115.23 ps (123.20 to 130.67 ps). Balance the chip's tree to
   ``views/2.0``, not to release 1.3's models.
 - ``views/2.0`` holds the abstract, the timing models of both modes for SS, TT
-  and FF (``shift/`` for the shift mode), the netlist, the parasitics and the
-  constraints of both modes as the block was signed off. The kit has one set
-  of extraction rules, so ``gannet_cfr.spef`` serves every corner. The
-  models were written from the grade's constraints at 678.168 ps, without the
+  and FF (``shift/`` for the shift mode) and the constraints of both modes as
+  the block was signed off. The netlist and parasitics are not committed:
+  ``make fast-handoff`` rebuilds them in ``build/fast/handoff``, and ``make
+  fast-check-view-sums`` compares them with the SHA-256 sums in
+  ``views/2.0/gannet_cfr.sha256``. The kit has one set of extraction rules,
+  so the three corners' parasitics are one file. The models were written from the grade's constraints at 678.168 ps, without the
   port drivers, one corner a session, and the model check compared 4,500 of
   their arcs with the routed block, none beyond its bound (largest 4.3 ps).
 - Inside the block, setup keeps +27.0 ps of slack at SS and hold +9.1 ps at FF on

@@ -175,18 +175,33 @@ own-checks-fast: fast-final fast-handoff fast-handoff-shift
 	$(MAKE) check-models-fast
 	$(MAKE) fast-check-access
 	$(MAKE) fast-landing-drop
+	$(MAKE) fast-check-view-sums
 
-# Copy the hand-off views that the sign-off compares with the build. The kit has one set of extraction rules, so
-# the three corners' parasitics are the same file, and one copy stands for them.
-views-2.0: fast-handoff fast-handoff-shift
+# Copy the hand-off views that the sign-off compares with the build, and record the SHA-256 of the gate netlist and
+# parasitics, which are rebuilt and not committed. The kit has one set of extraction rules, so the three corners'
+# parasitics are the same file.
+FAST_VIEWS ?= views/2.0
+FAST_RELEASE ?= 2.0
+FAST_VIEW_SUMS = $(FAST_VIEWS)/$(FLOW_DESIGN).sha256
+FAST_SUMMED := $(FLOW_DESIGN).v $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_DESIGN)_$(corner).spef)
+.PHONY: fast-views fast-check-view-sums
+fast-views: fast-handoff fast-handoff-shift
 	cmp $(FAST_HANDOFF)/$(FLOW_DESIGN)_SS.spef $(FAST_HANDOFF)/$(FLOW_DESIGN)_FF.spef
 	cmp $(FAST_HANDOFF)/$(FLOW_DESIGN)_SS.spef $(FAST_HANDOFF)/$(FLOW_DESIGN)_TT.spef
-	rm -rf views/2.0
-	mkdir -p views/2.0/shift
-	cp $(FAST_HANDOFF)/$(FLOW_DESIGN).lef $(FAST_HANDOFF)/$(FLOW_DESIGN)_*.lib $(FAST_HANDOFF)/$(FLOW_DESIGN).v \
-	    $(FAST_HANDOFF)/$(FLOW_DESIGN)_func.sdc $(FAST_HANDOFF)/$(FLOW_DESIGN)_shift.sdc views/2.0/
-	cp $(FAST_HANDOFF)/$(FLOW_DESIGN)_SS.spef views/2.0/$(FLOW_DESIGN).spef
-	cp $(FAST_HANDOFF)/shift/$(FLOW_DESIGN)_*.lib views/2.0/shift/
+	rm -rf $(FAST_VIEWS)
+	mkdir -p $(FAST_VIEWS)/shift
+	cp $(FAST_HANDOFF)/$(FLOW_DESIGN).lef $(FAST_HANDOFF)/$(FLOW_DESIGN)_*.lib \
+	    $(FAST_HANDOFF)/$(FLOW_DESIGN)_func.sdc $(FAST_HANDOFF)/$(FLOW_DESIGN)_shift.sdc $(FAST_VIEWS)/
+	cp $(FAST_HANDOFF)/shift/$(FLOW_DESIGN)_*.lib $(FAST_VIEWS)/shift/
+	$(PYTHON) scripts/view_sums.py --dir $(FAST_HANDOFF) --write $(FAST_VIEW_SUMS) --generator "make views-$(FAST_RELEASE)" \
+	    --about "release $(FAST_RELEASE)'s gate netlist and parasitics" $(FAST_SUMMED)
+
+views-2.0: fast-views
+
+# The rebuilt gate netlist and parasitics against their committed sums. It builds nothing, so that it judges the
+# files as they stand.
+fast-check-view-sums:
+	$(PYTHON) scripts/view_sums.py --dir $(FAST_HANDOFF) --check $(FAST_VIEW_SUMS)
 
 # Earlier releases' RTL faults that still apply, moved onto the grade's sources, and a check that the committed
 # copies equal what the generator gives. The credit fault is left out, because the grade's egress holds one word

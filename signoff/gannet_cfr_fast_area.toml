@@ -14,7 +14,8 @@ gds = "build/fast_area/final/gannet_cfr.gds"
 committed = "views/1.3/gannet_cfr.lef"
 built = "build/fast_area/handoff/gannet_cfr.lef"
 
-# Hand-off views of release 2.1. The kit has one set of extraction rules, so one parasitics file serves every corner.
+# Hand-off views of release 2.1. The gate netlist and parasitics are rebuilt and not committed: the own checks compare
+# them with their committed SHA-256 (views/2.1/gannet_cfr.sha256, make area-check-view-sums).
 [[rebuilt]]
 committed = "views/2.1/gannet_cfr.lef"
 built = "build/fast_area/handoff/gannet_cfr.lef"
@@ -26,14 +27,6 @@ built = "build/fast_area/handoff/gannet_cfr_*.lib"
 [[rebuilt]]
 committed = "views/2.1/shift/gannet_cfr_*.lib"
 built = "build/fast_area/handoff/shift/gannet_cfr_*.lib"
-
-[[rebuilt]]
-committed = "views/2.1/gannet_cfr.v"
-built = "build/fast_area/handoff/gannet_cfr.v"
-
-[[rebuilt]]
-committed = "views/2.1/gannet_cfr.spef"
-built = "build/fast_area/handoff/gannet_cfr_SS.spef"
 
 [[rebuilt]]
 committed = "views/2.1/gannet_cfr_func.sdc"
@@ -289,3 +282,12 @@ needs = ["build/fast_area/final/gannet_cfr.def", "build/fast_area/handoff/gannet
 name = "landing_obstructed"
 build = "python3 monitor/faults/landing_obstructed.py build/fast_area/handoff/gannet_cfr.lef"
 fails = "rebuilt"
+
+# The gate netlist changed after its sums were recorded, which the own check of the sums must see
+[[fault]]
+name = "netlist_altered"
+build = "sed -i 's/^module gannet_cfr/module  gannet_cfr/' build/fast_area/handoff/gannet_cfr.v"
+command = "make area-check-view-sums"
+says = "FAIL  build/fast_area/handoff/gannet_cfr.v: SHA-256"
+needs = ["build/fast_area/handoff/gannet_cfr.v", "build/fast_area/handoff/gannet_cfr_SS.spef",
+    "build/fast_area/handoff/gannet_cfr_TT.spef", "build/fast_area/handoff/gannet_cfr_FF.spef"]
