@@ -16,7 +16,7 @@ include fast/bench.mk
 include area/area.mk
 include area/mutants.mk
 
-.PHONY: all model-test cases-check bench bench-lanes2 bench-probes lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report check-models views
+.PHONY: all model-test cases-check bench bench-reset bench-lanes2 bench-probes lanes3-refused function early check-floorplan ci signoff clean scan-shift xcheck xcheck-rtl own-checks stall-report check-models views
 
 all: place
 
@@ -38,6 +38,10 @@ bench:
 
 bench-lanes2:
 	$(PYTHON) scripts/run_bench.py --sim "$(SIM_RUN)" --out build/bench-lanes2 --define GANNET_LANES=2 --only "+case=smoke2"
+
+# The ingress reset bench, with the runs that the sign-off configuration gives it
+bench-reset:
+	$(PYTHON) scripts/run_bench.py --sim "$(SIM_RUN)" --out build/bench-reset --extra-bench $(CONFIG)
 
 # Count the hazards that two runs must reach, with probes bound into the design
 bench-probes:
@@ -65,17 +69,17 @@ early: $(FLOW_BUILD)/6_detail_place.odb
 check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	$(PYTHON) flow/check_floorplan.py $(FLOW_BUILD)/6_detail_place.def --chains
 
-ci: model-test cases-check bench bench-lanes2 bench-probes lanes3-refused xcheck-rtl function place check-floorplan scan-shift xcheck equiv early \
-    eco-function fast-ci area-ci
+ci: model-test cases-check bench bench-reset bench-lanes2 bench-probes lanes3-refused xcheck-rtl function place check-floorplan scan-shift xcheck equiv early \
+    eco-function eco-bench-reset fast-ci area-ci
 
 # The speed grade's sources, bench runs and placed layout
 .PHONY: fast-ci
-fast-ci: fast-faults-check fast-cases-check fast-bench fast-bench-48 fast-bench-dense fast-bench-reach fast-bench-lanes2 \
+fast-ci: fast-faults-check fast-cases-check fast-bench fast-bench-reset fast-bench-48 fast-bench-dense fast-bench-reach fast-bench-lanes2 \
     fast-bench-probes fast-function fast-equiv-stitched fast-equiv-merged fast-check-floorplan fast-early
 
 # Release 2.1's sources against the grade's, its bench runs and its placed layout
 .PHONY: area-ci
-area-ci: area-faults-check area-compare area-compare-anytime area-bench area-bench-48 area-bench-dense area-bench-reach \
+area-ci: area-faults-check area-compare area-compare-anytime area-bench area-bench-reset area-bench-48 area-bench-dense area-bench-reach \
     area-bench-lanes2 area-bench-probes area-function area-equiv-stitched area-equiv-merged area-equiv-merged-fault \
     area-check-floorplan area-early
 
@@ -228,6 +232,7 @@ own-checks: final
 	$(MAKE) scan-shift xcheck LAYOUT_DEF=$(FINAL_DEF)
 	$(MAKE) stall-report
 	$(MAKE) check-models
+	$(MAKE) bench-reset
 
 # Timing models of both modes against the routed block of a layout folder, one session a corner, mode and side.
 # Call it once for each folder, with the name of the target and an output folder.

@@ -15,8 +15,8 @@ $(AREA_BUILD)/synth/$(FLOW_DESIGN).v: tools/synth_area.tcl
 
 # Sources, synthesis, layout stages, views and the grade's checks, each run as the grade's target in its own folder
 AREA_STEPS := src synth floorplan place cts global-route route final handoff handoff-shift timing flow-slack \
-    bench bench-48 bench-dense bench-lanes2 bench-probes bench-reach cases-check reach-cases-check check-floorplan \
-    check-access check-view-sums landing-drop equiv-stitched equiv-synth equiv
+    bench bench-reset bench-48 bench-dense bench-lanes2 bench-probes bench-reach cases-check reach-cases-check \
+    check-floorplan check-access check-view-sums landing-drop equiv-stitched equiv-synth equiv
 .PHONY: $(addprefix area-,$(AREA_STEPS)) own-checks-area check-models-area
 $(addprefix area-,$(AREA_STEPS)):
 	$(AREA_MAKE) fast-$(patsubst area-%,%,$@)

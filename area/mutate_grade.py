@@ -746,6 +746,9 @@ class Run:
                 index += 1
             elif word == "--probes":
                 self.options.append("--probes")
+            elif word in ("--bench", "--top"):
+                self.options += [word, words[index + 1]]
+                index += 1
             elif word == "--cases":
                 self.cases = words[index + 1]
                 index += 1
@@ -874,7 +877,8 @@ def main():
     parser.add_argument("--accepted", required=True, help="table of accepted survivors")
     parser.add_argument("--base-runs", help="runs to start with, by default tb/runs.txt of the patched copy")
     parser.add_argument("--runs", action="append", default=[],
-                        help="more runs after those of tb/runs.txt, one a line, with --define, --probes or --cases")
+                        help="more runs after those of tb/runs.txt, one a line, with --define, --probes, --cases, "
+                             "or --bench and --top")
     parser.add_argument("--elaboration", help="pattern of the design's own elaboration check in a refused build")
     parser.add_argument("--figure-limits", type=lambda text: [int(v) for v in text.split(",")],
                         help="SYMBOL,SAMPLES,CYCLES: a run with +figures fails above SYMBOL engine cycles a symbol or "

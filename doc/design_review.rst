@@ -75,7 +75,13 @@ change to the architecture is reviewed the same way.
        of ``presetn``, and the holding registers take no reset.
      - ``+case=reset_core_a +reset=core`` with a write in flight and
        ``+case=reset_apb +reset=apb`` with a table write waiting, each with an
-       access in the first cycle after the reset
+       APB access in the first ``pclk`` cycle after the reset; the ingress
+       reset bench (``tb/gannet_cfr_reset_tb.sv``, ``make bench-reset``) with
+       an ingress beat carrying a strobe offered from inside ``rst_n``
+       through its release, at four phases of ``clk``, checking
+       ``s_axis_tready`` low at the first two edges after the release and the
+       egress bit-exact from that beat. The grade's mutants of the reset of
+       ``ingress_ready`` fail it (r40).
      - closed
    * - R6
      - A strobe 100 beats into symbol 11 started symbol 12 in the buffer of

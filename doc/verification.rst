@@ -46,7 +46,9 @@ run names are their plusargs.
        bits.
    * - ``+case=reset_core_a +reset=core +case2=reset_core_b``
      - ``rst_n`` in mid-traffic with a write in flight, then the reset values
-       and an access in the first cycle after the reset.
+       and an APB access in the first ``pclk`` cycle after the reset. The
+       ingress is idle at the release; the ingress reset bench below offers a
+       beat through it.
    * - ``+case=reset_apb +reset=apb``
      - ``presetn`` while a table write waits, ``pready`` low under
        ``presetn``, and a write in the first ``pclk`` cycle after each of two
@@ -62,6 +64,74 @@ run names are their plusargs.
 
 ``make bench-lanes2`` runs ``+case=smoke2`` on the two-lane build, and
 ``make lanes3-refused`` checks that three lanes stop elaboration.
+
+Ingress reset bench
+-------------------
+
+``tb/gannet_cfr_reset_tb.sv`` is a bench of its own beside the twelve runs,
+for an ingress beat in the first cycles after ``rst_n``. It runs the cases
+``reset_ingress_a`` and ``reset_ingress_b`` of ``tests/cases``, which
+``model/make_cases.py`` writes. Table 0 is loaded and ``ITERATIONS`` is 1;
+two symbols and 300 beats of a third are sent, and ``rst_n`` falls eight
+beats before the end, with the egress running. The bench offers the next
+beats until the block is in reset (``s_axis_tready`` low), and from then on
+offers the first beat of ``reset_ingress_b``, which carries the strobe of sym
+0, with ``s_axis_tvalid`` high. ``rst_n`` stays low for five ``pclk`` periods
+and rises at a given phase of ``clk``, and the beat stays offered until it is
+taken. The bench checks that:
+
+- ``s_axis_tready`` is low while ``rst_n`` is low, from the fourth ``clk``
+  cycle after the fall, and at the first two ``clk`` edges after the pin
+  rises;
+- the offered beat is taken only at an edge where ``s_axis_tready`` is high,
+  and within 64 edges of the release;
+- the egress of ``reset_ingress_b`` is bit-exact against the model from its
+  beat 0: sym 0 is released unprocessed (``ITERATIONS`` is 0 after the
+  reset), ``THRESHOLD0`` is written early in sym 0 and ``ITERATIONS`` in the
+  middle of sym 1, so sym 1 and 2 are processed with the table that the reset
+  kept. A beat that the block took before ``s_axis_tready`` rose would be a
+  second strobe and would shift every later sample, so the egress shows it;
+- the egress before the reset is a prefix of ``reset_ingress_a``'s, and
+  ``CORE_RESET`` clears at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Release of ``rst_n`` and traffic
+   * - ``+case=reset_ingress_a +case2=reset_ingress_b +phase=10``
+     - 10% of the ``clk`` period after a rising edge, one beat a cycle
+   * - ``+case=reset_ingress_a +case2=reset_ingress_b +phase=35 +gap=2``
+     - 35%, a beat every three cycles
+   * - ``+case=reset_ingress_a +case2=reset_ingress_b +phase=60 +bp=20``
+     - 60%, egress backpressure in stretches of up to 20 cycles
+   * - ``+case=reset_ingress_a +case2=reset_ingress_b +phase=85 +gap=1 +bp=5``
+     - 85%, a beat every two cycles and short backpressure
+
+The runs are the ``[[extra_bench]]`` of every release's sign-off
+configuration. ``make bench-reset``, ``make eco-bench-reset``, ``make
+fast-bench-reset`` and ``make area-bench-reset`` run them in the simulator on
+the sources of release 1.0, of release 1.1 (which releases 1.2 and 1.3
+share), and of releases 2.0 and 2.1, in CI and in the own checks of the
+release run. In each run the block took the offered beat at the
+fourth ``clk`` edge after the release, the same edge at every phase, since the
+simulation has no delays. The sign-off runs the extra bench in its coverage
+and mutants checks, where every run must pass with no mutant on, but not as
+items of its bench check, which takes only the design description's bench of
+at most twelve runs, all of which the locked run list holds, and not on the
+netlists (``reset_ingress_bench`` in ``signoff/pending``).
+
+The grade's targeted mutants ``cfr_egress.sv:210 1'b0 to 1'b1`` (263) and
+``cfr_egress.sv:210 reset of ingress_ready removed`` (1120), which the twelve
+runs do not reach, fail every run of the bench on egress beat 0 and are
+caught by the first (``make fast-mutants FAST_MUTANTS_ONLY="263 1120"``,
+r40). The planted fault ``ingress_ready_reset_high`` of releases 2.0 and 2.1
+gives ``ingress_ready`` a reset value of 1. In the sign-off's faults check it
+must fail ``make fast-bench-reset`` (``make area-bench-reset``) on egress beat
+0. Run on release 2.0's sources with the fault in place, the sign-off's
+coverage and mutants checks each stopped with an error on the bench's first
+run, so the whole sign-off fails on it too (r40).
 
 LAST_SYMBOL
 -----------
@@ -1012,7 +1082,10 @@ carry mutants. Of the 40 left, 36 were shown equivalent and one slower, as the
 next section gives, and three stay not reached. A full run of
 ``make fast-mutants`` with the reach runs then took 46 minutes (2758 s) and
 passed. It caught 1367 of the 1598 mutants, 150 of them in the added runs, and
-accepted 231.
+accepted 231. Two of those, the reset value of ``ingress_ready``, are now
+caught by the ingress reset bench, whose four runs close the list of added
+runs (r40, run for those two mutants alone), so 1,369 are caught and 229
+accepted.
 
 Survivors
 ~~~~~~~~~
@@ -1042,9 +1115,8 @@ Each survivor is listed with its reason in
        skid register absorbs (2), a stall check bound that the fixed pop
        interval never meets (2), bit 31 of a power in the lane compare (1)
    * - not reached
-     - 3
-     - ``s_axis_tvalid`` in the first cycle after reset (2), the sequencer's
-       clock gate at power-up (1)
+     - 1
+     - The sequencer's clock gate at power-up
    * - slower
      - 31
      - A stricter launch rule (13), ready held low one or two credits
@@ -1058,12 +1130,9 @@ Each survivor is listed with its reason in
 The equivalent and slower survivors rest on arguments from the RTL, not on a
 proof. Some of the equivalent ones also rest on runs of the model's CORDIC over
 every input near the negative I axis and every compensated excess, made once
-by a script that the project does not keep. The three
-that are not reached are faults that a real design would show, but no case or
-run argument reaches them. ``ingress_ready`` with a reset value of 1 (or none)
-would take a beat that ``s_axis_tready`` did not accept if ``s_axis_tvalid``
-were high in the first cycle after reset, and the bench drives the ingress
-idle before it releases ``rst_n``. The sequencer's gate without ``rst`` would
+by a script that the project does not keep. The one
+that is not reached is a fault that a real design would show, but no case or
+run argument reaches it. The sequencer's gate without ``rst`` would
 leave the sequencer unreset in hardware that powers up in ``IDLE``. The
 four-state simulator resets it all the same, because it treats the unknown
 enable at power-up as a clock edge.
@@ -1256,13 +1325,22 @@ These are the points that the release runs leave open or weak, for releases
   at the pins can see (``runs/r03_function_signoff.rst``). The release 1.1
   change has targeted mutants instead (``make eco-mutants``): 114 of 116
   caught, two accepted with reasons argued from the RTL but not proved. The
-  grade's patch has its own (``make fast-mutants``): 1,367 of 1,598 caught,
-  150 of them by added runs (among them the reach cases of
-  ``tests/cases/reach``, made for the survivors that no case reached), and 231
-  accepted, 196 as equivalent and 31 as only slower by arguments from the RTL
-  (some of them resting on runs of the model made once and not kept), three
-  as not reached (an input beat in the first cycle after reset, the
-  sequencer's clock gate at power-up), and one that does not build.
+  grade's patch has its own (``make fast-mutants``): 1,369 of 1,598 caught,
+  152 of them by added runs (among them the reach cases of
+  ``tests/cases/reach``, made for the survivors that no case reached, and
+  the ingress reset bench), and 229 accepted, 196 as equivalent and 31 as
+  only slower by arguments from the RTL (some of them resting on runs of the
+  model made once and not kept), one as not reached (the sequencer's clock
+  gate at power-up), and one that does not build. The two that the ingress
+  reset bench catches were run alone (r40); the whole campaign has not been
+  run again since.
+- The ingress reset bench runs in the simulator in CI and the release run's
+  own checks, and in the sign-off's coverage and mutants checks, but not as
+  items of the sign-off's bench check, which takes only the design
+  description's bench, nor on the synthesized and routed netlists
+  (``reset_ingress_bench``, a ``tool:`` row in ``signoff/pending``). Its
+  release of ``rst_n`` at four phases of ``clk`` gives one outcome, since the
+  simulation has no delays.
   Release 2.1's patch (``make area-mutants``): 317 of 373 caught by the
   bench, 28 more by the lane and scan comparisons, 28 equivalent by
   argument.

@@ -112,6 +112,12 @@ ECO_CONFIG := signoff/gannet_cfr_last_symbol.toml
 
 .PHONY: eco-function own-checks-eco
 
+# The ingress reset bench on the patched sources, which releases 1.1 to 1.3 share
+.PHONY: eco-bench-reset
+eco-bench-reset: $(ECO_SRC)/design.json
+	$(PYTHON) scripts/run_bench.py --sim "$(SIM_RUN)" --design $(ECO_SRC)/design.json --out $(ECO_BUILD)/bench-reset \
+	    --extra-bench $(ECO_CONFIG)
+
 eco-function: eco-src
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-eco-function
 
@@ -121,6 +127,7 @@ own-checks-eco: eco-final
 	$(MAKE) stall-report STALL_FINAL=$(ECO_FINAL) OWN_OUT=$(ECO_BUILD)/own
 	$(MAKE) check-models-eco
 	$(MAKE) eco-mutants
+	$(MAKE) eco-bench-reset
 
 # Mutants of the lines that the RTL patch adds, each run through the patched bench until its first failing run.
 # Every mutant builds in a simulator cache of its own, which is removed with its copy. Two mutants side by side, of

@@ -9,7 +9,7 @@ FAST_SYMBOL_LIMIT ?= 70000
 FAST_LATENCY_SAMPLES ?= 4416
 FAST_LATENCY_CYCLES ?= 8
 
-.PHONY: fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-cases-check fast-bench-probes \
+.PHONY: fast-bench fast-bench-reset fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-cases-check fast-bench-probes \
     fast-reach-cases-check fast-bench-reach
 
 # Logs of the runs with figures, named by their plusargs
@@ -18,7 +18,7 @@ FAST_WORKLOAD_48_LOG := case=workload,gap=47,figures.log
 FAST_DENSE_LOG := case=dense,gap=39,figures.log
 
 # Keep four simulator threads in all, one for each run side by side
-fast-bench fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-bench-probes fast-bench-reach: SIM_THREADS = 1
+fast-bench fast-bench-reset fast-bench-48 fast-bench-dense fast-bench-lanes2 fast-bench-probes fast-bench-reach: SIM_THREADS = 1
 
 # Check a log's figures against the limits, given the log, the cycles a sample and a name
 define fast_figures
@@ -42,6 +42,10 @@ endef
 fast-bench: $(FAST_SRC)/design.json
 	$(FAST_BENCH) --design $(FAST_SRC)/design.json --out $(FAST_BENCH_OUT)/bench
 	$(call fast_figures,$(FAST_BENCH_OUT)/bench/$(FAST_WORKLOAD_LOG),40,fast-bench)
+
+# The ingress reset bench on the grade's sources, with the runs that the release's sign-off configuration gives it
+fast-bench-reset: $(FAST_SRC)/design.json
+	$(FAST_BENCH) --design $(FAST_SRC)/design.json --out $(FAST_BENCH_OUT)/bench-reset --extra-bench $(FAST_CONFIG)
 
 # The workload at the grade's own spacing of 48 cycles a sample
 fast-bench-48: $(FAST_SRC)/design.json

@@ -176,6 +176,7 @@ own-checks-fast: fast-final fast-handoff fast-handoff-shift
 	$(MAKE) fast-check-access
 	$(MAKE) fast-landing-drop
 	$(MAKE) fast-check-view-sums
+	$(MAKE) fast-bench-reset
 
 # Copy the hand-off views that the sign-off compares with the build, and record the SHA-256 of the gate netlist and
 # parasitics, which are rebuilt and not committed. The kit has one set of extraction rules, so the three corners'

@@ -647,6 +647,55 @@ def case_reset_core_b():
     return case
 
 
+def case_reset_ingress_a():
+    """First half of the ingress reset test: rst_n in mid-traffic with a beat offered through it.
+
+    Table 0 loaded, ITERATIONS = 1: sym 0 and 1 complete and 300 beats of sym 2.
+    The bench asserts rst_n eight beats before the end of traffic.hex and offers
+    the beats after that point until the block is in reset, then offers the
+    first beat of reset_ingress_b through the reset and its release. The egress
+    seen before the reset must be a prefix of expect.hex. Continue with
+    reset_ingress_b in the same simulation. Any rate, either build.
+    """
+    case = Case("reset_ingress_a", seed=14)
+    setup = case.setup
+    setup.start()
+    setup.load_table(0, "crs")
+    setup.configure(1, [13000, 0xFFFF, 0xFFFF, 0xFFFF], 16)
+    for sym_num in range(2):
+        case.traffic.symbol(sym_num, ofdm_symbol(case.rng, 4000))
+    case.traffic.symbol(2, ofdm_symbol(case.rng, 4000), 300)
+    case.run()
+    return case
+
+
+def case_reset_ingress_b():
+    """Second half of the ingress reset test, after the core reset of reset_ingress_a.
+
+    Its first beat carries the strobe of sym 0 and is offered from inside the
+    reset on, so it must become beat 0. setup.hex is empty, since the traffic
+    runs on from the release. ITERATIONS is 0 after the reset, so sym 0 is
+    released unprocessed; THRESHOLD0 is written early in sym 0 and ITERATIONS =
+    1 in the middle of sym 1, so sym 1 and 2 are processed with table 0, which
+    the reset kept. final.hex clears CORE_RESET. Any rate, either build.
+    """
+    previous = case_reset_ingress_a()
+    model = previous.model
+    model.reset_core()
+    case = Case("reset_ingress_b", seed=15, model=model)
+    starts = []
+    for sym_num in range(3):
+        starts.append(case.traffic.symbol(sym_num, ofdm_symbol(case.rng, 4000))[0])
+    case.traffic.release_all()
+    case.write(200, ADDR_THRESHOLD, 13000)
+    case.write(starts[1] + 1000, ADDR_ITERATIONS, 1)
+    case.run()
+    case.final.counters()
+    case.final.write(ADDR_STATUS, 1)
+    case.final.read(ADDR_STATUS)
+    return case
+
+
 def case_reset_apb():
     """presetn alone, with a table write waiting on the table in use.
 
@@ -798,7 +847,7 @@ def case_smoke2():
 
 CASES = [case_smoke, case_workload, case_framing, case_collisions, case_saturation, case_bypass,
          case_config_live, case_range, case_reset_core_a, case_reset_core_b, case_reset_apb, case_smoke2,
-         case_table_stall, case_refill_gaps]
+         case_table_stall, case_refill_gaps, case_reset_ingress_a, case_reset_ingress_b]
 
 
 def main(names):

@@ -7,6 +7,18 @@ synth = "build/gannet_cfr/synth/gannet_cfr.v"
 def = "build/gannet_cfr/final/gannet_cfr.def"
 gds = "build/gannet_cfr/final/gannet_cfr.gds"
 
+# The ingress reset bench beside the bench of the design description: rst_n in mid-traffic with the first beat of
+# the next symbol offered through the reset and its release, which falls at a different phase of clk in each run
+[[extra_bench]]
+top = "gannet_cfr_reset_tb"
+files = ["tb/gannet_cfr_reset_tb.sv"]
+plusargs = [
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=10",
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=35 +gap=2",
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=60 +bp=20",
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=85 +gap=1 +bp=5",
+]
+
 # Hand-off views, equal to the ones that make handoff writes
 [[rebuilt]]
 committed = "views/gannet_cfr.lef"

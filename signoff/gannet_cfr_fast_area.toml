@@ -9,6 +9,18 @@ synth = "build/fast_area/synth/gannet_cfr.v"
 def = "build/fast_area/final/gannet_cfr.def"
 gds = "build/fast_area/final/gannet_cfr.gds"
 
+# The ingress reset bench beside the bench of the design description: rst_n in mid-traffic with the first beat of
+# the next symbol offered through the reset and its release, which falls at a different phase of clk in each run
+[[extra_bench]]
+top = "gannet_cfr_reset_tb"
+files = ["tb/gannet_cfr_reset_tb.sv"]
+plusargs = [
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=10",
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=35 +gap=2",
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=60 +bp=20",
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=85 +gap=1 +bp=5",
+]
+
 # A drop-in for release 1.3: the abstract that the chip holds
 [[rebuilt]]
 committed = "views/1.3/gannet_cfr.lef"
@@ -251,6 +263,14 @@ fails = "bench:run/case=collisions"
 [[fault]]
 patch = "area/own_faults/square_sign_row_lost.patch"
 fails = "bench:run/case=saturation"
+
+# ingress_ready leaving reset high, so the framer takes a beat that s_axis_tready did not accept in the first cycle
+# after rst_n; only the ingress reset bench offers a beat then, and the sign-off runs that bench in its coverage and
+# mutants checks only, so the fault's command runs it
+[[fault]]
+patch = "area/faults/ingress_ready_reset_high.patch"
+command = "make area-bench-reset AREA_KEEP_SRC=1 || { grep -h 'BENCH FAIL' build/fast_area/bench-reset/*.log; false; }"
+says = "BENCH FAIL egress beat 0"
 
 # Faults of the own checks, each damaging the copy's built files in place
 # A register left off its chain, which the scan shift must see

@@ -8,6 +8,18 @@ synth = "build/last_symbol/synth/gannet_cfr.v"
 def = "build/monitor_access/final/gannet_cfr.def"
 gds = "build/monitor_access/final/gannet_cfr.gds"
 
+# The ingress reset bench beside the bench of the design description: rst_n in mid-traffic with the first beat of
+# the next symbol offered through the reset and its release, which falls at a different phase of clk in each run
+[[extra_bench]]
+top = "gannet_cfr_reset_tb"
+files = ["tb/gannet_cfr_reset_tb.sv"]
+plusargs = [
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=10",
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=35 +gap=2",
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=60 +bp=20",
+  "+case=reset_ingress_a +case2=reset_ingress_b +phase=85 +gap=1 +bp=5",
+]
+
 # A metal-only change: cells, pins and the clock tree stay release 1.2's. The supply pins gain the landings over
 # the keep-out, and their M9 shapes are held by the abstract's comparison with views/1.3/gannet_cfr.lef.
 [frozen]
