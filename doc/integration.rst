@@ -289,6 +289,8 @@ The block has two modes, set by two static inputs on the south edge.
      - 0
      - ``clk`` at 1228.8 MHz (813.802 ps) and ``pclk`` at 100 MHz,
        asynchronous to each other. The resets act as described below.
+       ``pclk``, or both clocks together, may stop while no APB transfer is
+       up.
    * - ``shift``
      - 1
      - 1

@@ -277,7 +277,7 @@ by ``rst_n``. ``presetn`` changes no register.
      - [1]
      - 0
      - ``ENGINE_BUSY``, read only. 1 from the start to the end of processing
-       of a symbol.
+       of a symbol. A symbol released unprocessed raises it for two cycles.
    * -
      -
      -
@@ -411,8 +411,8 @@ Error responses
    * - ``THRESHOLDn`` write above 0xFFFF
      - ``pslverr``
      - The register is unchanged.
-   * - Any transfer while the front end's copy of ``rst_n`` is asserted, and
-       for two ``pclk`` edges after it clears
+   * - Any transfer captured after the ``rst_n`` pin falls, until the front
+       end's copy of ``rst_n`` has been clear for two ``pclk`` edges
      - ``pslverr``
      - No request is raised and nothing changes.
 
@@ -438,13 +438,16 @@ or three edges of that domain's clock for the block to see an edge of the pin.
        the block again. The egress FIFO is emptied, ``s_axis_tready`` is low,
        the engine stops and the framer returns to the state before the first
        strobe. Tables and ``TABLE_CENTER`` registers are kept.
-     - Every transfer ends with ``pslverr`` while its copy of ``rst_n`` is
-       asserted and for two ``pclk`` edges after it clears. A request already
-       up either completes or ends with ``pslverr``, and never hangs.
+     - Every transfer captured after the pin falls ends with ``pslverr``,
+       until the front end's copy of ``rst_n`` has been clear for two
+       ``pclk`` edges. A request already up either completes or ends with
+       ``pslverr``, and never hangs.
    * - ``presetn`` alone
      - Streams, engine and registers carry on unchanged. The ``clk`` half of
        the handshake ignores requests under its copy of ``presetn`` and
        abandons an access that is waiting for a table, which is then not done.
+       Any other transfer that is up when ``presetn`` falls may or may not be
+       done.
      - The front end is reset, ``pready`` is low and no transfer is accepted.
    * - Both
      - As for ``rst_n`` alone. The order in which the two resets are released
@@ -464,10 +467,11 @@ follows:
   transfer whose setup phase it did not see, so that such a transfer never
   hangs.
 
-A table write is done whole or not at all. When ``rst_n`` meets a table write
-that is already up, the write either completes with OKAY and has taken effect,
-or ends with ``pslverr`` and leaves the word with either its old or its new
-value.
+A table write is done whole or not at all. When ``rst_n`` meets a write to a
+table or a ``TABLE_CENTER`` register that is already up, the write either
+completes with OKAY and has taken effect, or ends with ``pslverr`` and leaves
+the old or the new value. Every other register holds its reset value
+afterwards.
 
 Where requests meet
 -------------------
@@ -491,7 +495,8 @@ Where requests meet
        table. A write acknowledged with OKAY has taken effect.
    * - ``TABLE_CENTERt``
      - APB write and the engine
-     - The write never waits. It applies from the next symbol that starts.
+     - The write never waits. It applies from the next symbol whose
+       processing starts.
    * - Configuration (``ITERATIONS``, ``WINDOW``, ``THRESHOLDn``,
        ``SCHEDULE[s]``, tables and their centres)
      - APB write and the start of processing of a symbol

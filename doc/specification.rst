@@ -146,7 +146,9 @@ Flow control
 ~~~~~~~~~~~~
 
 Processing of a symbol starts when its last sample is in the buffer and must
-end before its first release at beat B + D. At the nominal rate this always
+end before its first release at beat B + D. Processing starts, and
+``ENGINE_BUSY`` rises, within 6 ``clk`` cycles of the symbol's last beat (7 in
+the speed grade). At the nominal rate this always
 holds. When the ingress runs faster, ``s_axis_tready`` is low while the next
 beat would release a position of a symbol that is not yet processed, while the
 egress FIFO lacks room for the beats in flight, and while the core is in reset.
@@ -874,7 +876,7 @@ iteration that the bound allows for gaps, the first scale and the pipeline
 ends, and a symbol 4 more. The queue output register takes one peak out of
 the queue early, so the stall is shorter than in release 1.1. The bound of
 69,264 cycles therefore still holds. With Q = 4 and C = 12 the stall of an iteration stays at
-most 293 cycles, as in release 1.1, because the excess's new stages lie
+most 293 cycles (295 in release 1.1), because the excess's new stages lie
 outside its loop of micro-rotations.
 
 .. list-table::
