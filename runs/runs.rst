@@ -379,6 +379,36 @@ that involves an SRAM pin is an estimate.
      - 0 router, 0 KLayout
      -
      - 38,415
+   * - r40
+     - 41c2545
+     - layouts of releases 1.0 to 2.1 rebuilt (final DEFs equal r37's); view sums, ingress reset bench and the grade's two reset mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r41
+     - 41c2545
+     - releases 1.0 to 2.1 side by side, clean clone; all six signed off
+     - 0 (+28.5 slack, 2.1)
+     - 0
+     - +10.1
+     - 0
+     - 0 router, 0 KLayout
+     -
+     - 39,401
+   * - r42
+     - b739895
+     - sign-off's design and bench checks only, with a thirteenth bench run (the ``reset_ingress_bench`` row tried again)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -426,3 +456,5 @@ Records
   written by the sign-off command's ``--record``.
 - ``r38_release_side_by_side.rst``: the six releases' sign-offs side by side from a clean clone, their time, memory and disk, and a trial with a failing release.
 - ``r39_releases_1_1_1_2.rst``: releases 1.1 and 1.2 signed off again on r38's layouts once the make rule that hid a planted fault was gone.
+- ``r40_ingress_reset_views.rst``: the ingress reset bench on four releases, the grade's two reset mutants caught, and the view sums of releases 2.0 and 2.1.
+- ``r41_release_run.rst``: the six releases signed off side by side from a clean clone of 41c2545, and r42, the sign-off's bench check tried again.
